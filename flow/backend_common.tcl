@@ -82,8 +82,8 @@ proc buffer_bare_ports {} {
 # hold with the kit's delay cells, which give the most delay for their area; the buffer list is left
 # unpruned only here, since setup repair must not reach for them
 proc repair_hold {} {
-  set_opt_config -disable_buffer_pruning
-  repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin -max_utilization $::repair_utilisation -verbose
+  set_opt_config -disable_buffer_pruning true
+  repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin -max_utilization $::repair_utilisation -max_passes $::hold_passes -verbose
 }
 
 proc centre {points} {

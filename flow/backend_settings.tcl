@@ -32,6 +32,7 @@ set sram_clock_reach 30
 set port_buffer BUFx4f_ASAP7_75t_L
 set setup_margin 0
 set hold_margin 5
+set hold_passes 5
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}
 set repair_utilisation 70
 

@@ -1,7 +1,10 @@
 source flow/backend_common.tcl
+source flow/repair_setup.tcl
 open_corners $flow_dir/5_4_route.odb
 set block [ord::get_db_block]
-extract_corners $flow_dir/5_4_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_dir/5_4_route.spef
+}
 read_constraints
 report_stage eco_before
 
@@ -13,7 +16,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design -max_utilization $repair_utilisation
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_utilisation -verbose
+repair_setup
 repair_hold
 
 # only new and resized cells move: the rest are locked through legalisation

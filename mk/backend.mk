@@ -16,6 +16,10 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
 
+# detailed routing is most of the run time, so it gets more threads than the other stages
+ROUTE_THREADS ?= 12
+ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+
 # clock tree: gates split, tree built, srams hung on the register tree
 $(FLOW_DIR)/stamps/cts.sha: $(FLOW_DIR)/4_place.odb $(BACKEND_COMMON) flow/cts.tcl FORCE
 	$(call checksum,NUM_THREADS=$(NUM_THREADS))
@@ -31,29 +35,38 @@ $(FLOW_DIR)/stamps/cts_repair.sha: $(FLOW_DIR)/5_1_cts.odb $(BACKEND_COMMON) flo
 $(FLOW_DIR)/5_2_cts.odb: $(FLOW_DIR)/stamps/cts_repair.sha
 	$(call run,cts_repair,5_2_cts.log,$(OPENROAD) flow/cts_repair.tcl)
 
-# global route and repair on its parasitics
-$(FLOW_DIR)/stamps/grt.sha: $(FLOW_DIR)/5_2_cts.odb $(BACKEND_COMMON) flow/global_route.tcl FORCE
+# global route, with clock nets that route slow split, then repair on its parasitics in a new session
+$(FLOW_DIR)/stamps/grt_clock.sha: $(FLOW_DIR)/5_2_cts.odb $(BACKEND_COMMON) flow/global_route.tcl FORCE
+	$(call checksum,NUM_THREADS=$(NUM_THREADS))
+
+$(FLOW_DIR)/5_3_1_grt.odb: $(FLOW_DIR)/stamps/grt_clock.sha
+	$(call run,grt_clock,5_3_1_grt.log,$(OPENROAD) flow/global_route.tcl)
+	@grep -A12 'Final congestion report' $(REPORTS)/grt_first.txt | tail -n 12
+	@cat $(REPORTS)/grt_first_summary.txt
+
+$(FLOW_DIR)/stamps/grt.sha: $(FLOW_DIR)/5_3_1_grt.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/global_route_repair.tcl FORCE
 	$(call checksum,NUM_THREADS=$(NUM_THREADS))
 
 $(FLOW_DIR)/5_3_grt.odb: $(FLOW_DIR)/stamps/grt.sha
-	$(call run,grt,5_3_grt.log,$(OPENROAD) flow/global_route.tcl)
+	$(call run,grt,5_3_grt.log,$(OPENROAD) flow/global_route_repair.tcl)
 	@grep -A12 'Final congestion report' $(REPORTS)/grt.txt | tail -n 12
 	@cat $(REPORTS)/grt_summary.txt
 
 # detailed route
 $(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/5_3_grt.odb $(FRONT_COMMON) flow/backend_settings.tcl flow/detail_route.tcl FORCE
-	$(call checksum,NUM_THREADS=$(NUM_THREADS))
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
-	$(call run,route,5_4_route.log,$(OPENROAD) flow/detail_route.tcl)
+	$(call run,route,5_4_route.log,$(ROUTER) flow/detail_route.tcl)
 	@grep -E 'Number of violations|Total wire length' $(LOGS)/5_4_route.log | tail -n 2
 
 # ECO: what the extracted routes leave of setup, hold and slew, mended and routed again
-$(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/eco.tcl FORCE
-	$(call checksum,NUM_THREADS=$(NUM_THREADS))
+$(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl FORCE
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
-	$(call run,eco,5_5_eco.log,$(OPENROAD) flow/eco.tcl)
+	$(call run,extract_route,5_4_extract.log,EXTRACT_DB=$(FLOW_DIR)/5_4_route.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_route.spef $(ROUTER) flow/extract.tcl)
+	$(call run,eco,5_5_eco.log,$(ROUTER) flow/eco.tcl)
 	@grep '^eco:' $(LOGS)/5_5_eco.log
 
 # fill, hand-off views and final timing

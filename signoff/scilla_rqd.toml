@@ -46,3 +46,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis; the RTL ties scan_out low"
+
+# latency from tail flit to first block access, and the tracking read, over every bench run
+[[goal]]
+figure = "bench_max_tail_to_block_cycles"
+max = 11
+
+[[goal]]
+figure = "bench_max_trk_read_cycles"
+max = 3
