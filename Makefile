@@ -13,7 +13,7 @@ LANES ?= 4
 DESIGN_JSON ?= design.json
 
 .PHONY: all
-all: place
+all: signoff
 
 .PHONY: FORCE
 FORCE:

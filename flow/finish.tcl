@@ -7,6 +7,22 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# a port buffered after stitching keeps its old net under the port's name, which the netlist would
+# then drive twice: that net takes the buffer's name, and the port's net takes the port's
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set stale [$block findNet $name]
+  if {$stale ne "NULL"} {
+    $stale rename [$net getName]_[expr {[$bterm getIoType] eq "INPUT" ? "out" : "in"}]
+  }
+  $net rename $name
+  puts "finish: net of port $name renamed"
+}
+
 # views for hand-off; the netlist leaves out cells that have no logic
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def
