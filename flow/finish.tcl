@@ -1,5 +1,5 @@
 source flow/backend_common.tcl
-open_corners $flow_dir/5_5_eco.odb
+open_corners $flow_dir/$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
 
 # fill: every gap in every row, taps kept

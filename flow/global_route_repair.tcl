@@ -8,12 +8,13 @@ utl::teeFileBegin $reports/grt_before_repair.txt
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion_before_repair.rpt -verbose
 utl::teeFileEnd
 
-# repair on the routes' own parasitics, then legalise and route from the start; repair_timing crashes
-# in this OpenROAD as soon as it starts after an incremental route, so none is used here
+# repair on the routes' own parasitics, then legalise and route from the start
 estimate_parasitics -global_routing
 repair_design -max_utilization $repair_utilisation
 repair_setup
-repair_hold
+
+# hold repair on global-route parasitics ran for over 40 minutes here and stalled at -137 ps of TNS
+# while it kept adding cells, so hold is repaired after the tree and again on the extracted routes
 detailed_placement
 check_placement -verbose
 

@@ -69,12 +69,13 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	$(call run,eco,5_5_eco.log,$(ROUTER) flow/eco.tcl)
 	@grep '^eco:' $(LOGS)/5_5_eco.log
 
-# fill, hand-off views and final timing
-$(FLOW_DIR)/stamps/finish.sha: $(FLOW_DIR)/5_5_eco.odb $(BACKEND_COMMON) flow/finish.tcl FORCE
-	$(call checksum,NUM_THREADS=$(NUM_THREADS))
+# fill, hand-off views and final timing; FINISH_FROM=5_4_route finishes the routed database without the ECO
+FINISH_FROM ?= 5_5_eco
+$(FLOW_DIR)/stamps/finish.sha: $(FLOW_DIR)/$(FINISH_FROM).odb $(BACKEND_COMMON) flow/finish.tcl FORCE
+	$(call checksum,NUM_THREADS=$(NUM_THREADS) FINISH_FROM=$(FINISH_FROM))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish.sha
-	$(call run,finish,6_final.log,$(OPENROAD) flow/finish.tcl)
+	$(call run,finish,6_final.log,FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl)
 	@cat $(REPORTS)/final_summary.txt
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
