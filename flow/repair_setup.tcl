@@ -1,10 +1,9 @@
-# setup repair on routed parasitics; the default move sequence crashes this OpenROAD's repair_timing
-# (signal 11 in setupMoveSequence) once global routes exist, while this one runs. The gate enables
-# stop improving after about 200 iterations, so the repair is bounded to keep the stage near 30 minutes
+# setup repair on routed parasitics; this OpenROAD's repair_timing crashes (signal 11) once global
+# routes exist, in setupMoveSequence with the default moves and after the main loop in its last gasp
+# and critical-path Vt swap phases, so those are left out
 set setup_moves {unbuffer sizeup swap buffer}
-set setup_iterations 300
 
 proc repair_setup {} {
-  repair_timing -setup -sequence [join $::setup_moves ,] -setup_margin $::setup_margin -max_utilization $::repair_utilisation \
-    -max_iterations $::setup_iterations -verbose
+  repair_timing -setup -sequence [join $::setup_moves ,] -skip_last_gasp -skip_crit_vt_swap -skip_vt_swap \
+    -setup_margin $::setup_margin -max_utilization $::repair_utilisation -verbose
 }
