@@ -36,7 +36,8 @@ that covers it. Runs named ``test=...`` are runs of the top-level testbench.
      - high
      - write data crosses the strip once on the quad bus, and each quadrant
        captures its own words
-     - placement and global-route runs in runs/, with the congestion map
+     - placement and global-route runs in runs/ (P3, G1), with the usage of
+       each layer
    * - R4
      - An unaligned 128-byte write puts two blocks into one quadrant, and a
        younger read of the same block could enter staging first
@@ -48,7 +49,9 @@ that covers it. Runs named ``test=...`` are runs of the top-level testbench.
      - Three lanes give ``accept_pct`` of about 89 in the 50/50 mix
      - medium
      - four lanes
-     - ``test=workload``; trial synthesis at three and four lanes in runs/
+     - ``test=workload``; synthesis at four lanes in runs/ (P3); the
+       three-lane trial synthesis was not made, since the RTL is written for
+       four lanes
    * - R6
      - A core reset in mid handshake completed a register read with cleared
        data

@@ -16,8 +16,9 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
 
-# detailed routing is most of the run time, so it gets more threads than the other stages
-ROUTE_THREADS ?= 12
+# detailed routing's memory grows with its threads: at 12 it passed 47 GB and was stopped by the
+# kernel, so it runs on 8
+ROUTE_THREADS ?= 8
 ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # clock tree: gates split, tree built, srams hung on the register tree

@@ -3,6 +3,7 @@
 
 SIGNOFF_CONFIG := signoff/scilla_rqd.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := build/signoff_all.txt
 
 .PHONY: fourstate-test
@@ -15,11 +16,11 @@ fourstate-test:
 
 # every step runs, and the target fails at the end if any did
 .PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb
+signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(REPORTS)/final.png
 	@mkdir -p build
 	@: >$(SIGNOFF_LOG)
 	@failed=""; \
-	for step in "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)" \
+	for step in "signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" \
 	    "$(MAKE) --no-print-directory fourstate" \
 	    "$(MAKE) --no-print-directory scan-shift" \
 	    "$(MAKE) --no-print-directory clock-report" \
