@@ -90,10 +90,11 @@ Pins
 Wiring across the columns
 -------------------------
 
-A column boundary is crossed east-west by the 512-bit quad bus with its 48
-tag bits, the CRC terms of the slots (up to 384 bits) and the block commands
-from the splitter to the quadrants. The horizontal tracks over the 113.4 um
-height are these:
+A column boundary is crossed east-west by the 512-bit quad bus with its word
+positions (16 bits) and the tags of the quadrants beyond it (24 bits each),
+the CRC terms of the slots (up to 384 bits) and the block commands from the
+splitter to the quadrants. The horizontal tracks over the 113.4 um height
+are these:
 
 .. list-table::
    :header-rows: 1

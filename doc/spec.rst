@@ -638,19 +638,24 @@ Write-data path
 
 The lanes carry headers, CRC terms and results, never write data. The quad
 leaving the input buffer is registered once more and driven along the strip
-as a 512-bit bus, with a tag for each 64-bit word: valid, quadrant, word
-position in its block, and whether it opens a new staging entry. Each
-quadrant captures the words of its own write blocks into a 16-entry staging
-buffer, in packet and block order. Every packet that captured data reaches
-the splitter as accepted or dropped, with the number of staging entries that
-it took in each quadrant. The splitter frees the entries of a dropped
-packet, and sends the entries of an accepted packet to the SRAMs with their
-commands. A packet cut off by the hunt or the frame timeout reaches the
-splitter as dropped too, so no entry is lost. A dropped packet's entries are
-freed in place, in order with the drains of older entries, and are reused
-only once every older entry has left. Freeing them by moving a read pointer
-would give away the entry of an accepted write whose command still waits in
-the staging FIFO (finding M9).
+as a 512-bit bus, with the position of each 64-bit word in its block. Each
+quadrant also gets two tags for every word: whether the word is write data
+of one of its blocks, and how many staging entries the quad opens in the
+quadrant up to and including that word. A word opens an entry when it is the
+first word of its block in its packet. The parser forms both tags before the
+bus register. A quadrant then finds a word's entry by adding the count to
+its last entry, which keeps the enables of its word clock gates to a few
+gates after the flops. Each quadrant captures the words of its own write
+blocks into a 16-entry staging buffer, in packet and block order. Every
+packet that captured data reaches the splitter as accepted or dropped, with
+the number of staging entries that it took in each quadrant. The splitter
+frees the entries of a dropped packet, and sends the entries of an accepted
+packet to the SRAMs with their commands. A packet cut off by the hunt or the
+frame timeout reaches the splitter as dropped too, so no entry is lost. A
+dropped packet's entries are freed in place, in order with the drains of
+older entries, and are reused only once every older entry has left. Freeing
+them by moving a read pointer would give away the entry of an accepted write
+whose command still waits in the staging FIFO (finding M9).
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -690,19 +695,17 @@ three interfaces, all registered at the sender.
      - parser
      - write data, word ``w`` (half ``w`` of the quad) at ``64w+63:64w``,
        edge 2
-   * - ``bus_valid[7:0]``
-     - parser
-     - word ``w`` is write data of a valid WRITE
-   * - ``bus_quadrant[15:0]``
-     - parser
-     - quadrant of word ``w``'s block at ``2w+1:2w``
    * - ``bus_position[15:0]``
      - parser
      - position of word ``w`` in its block at ``2w+1:2w``
-   * - ``bus_first[7:0]``
+   * - ``bus_hit[31:0]``
      - parser
-     - word ``w`` is the first word of its block in this packet, and opens a
-       staging entry
+     - word ``w`` is write data of a valid WRITE whose block is in quadrant
+       ``q``, at bit ``8q+w``
+   * - ``bus_opened[63:0]``
+     - parser
+     - staging entries opened in quadrant ``q`` by words 0 to ``w``, 2 bits
+       at ``16q+2w+1:16q+2w``
    * - ``front_hold``
      - splitter
      - the parser takes no quad in the next cycle

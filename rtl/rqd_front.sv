@@ -20,10 +20,9 @@ module rqd_front (
   output logic [127:0] pkt_wdata,
   output logic [31:0]  pkt_alloc,
   output logic [511:0] bus_word,
-  output logic [7:0]   bus_valid,
-  output logic [15:0]  bus_quadrant,
   output logic [15:0]  bus_position,
-  output logic [7:0]   bus_first,
+  output logic [31:0]  bus_hit,
+  output logic [63:0]  bus_opened,
   output logic         event_crc_error,
   output logic         event_seq_error,
   output logic         status_hunting,
@@ -94,10 +93,9 @@ module rqd_front (
     .end_quadrant   (end_quadrant),
     .end_last_block (end_last_block),
     .bus_word       (bus_word),
-    .bus_valid      (bus_valid),
-    .bus_quadrant   (bus_quadrant),
     .bus_position   (bus_position),
-    .bus_first      (bus_first)
+    .bus_hit        (bus_hit),
+    .bus_opened     (bus_opened)
   );
 
   // crc terms per slot, edge 1, remainders per lane, edge 2, and the check of

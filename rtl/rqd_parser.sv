@@ -25,10 +25,9 @@ module rqd_parser (
   output logic [3:0][9:0]      end_quadrant,
   output logic [3:0][2:0]      end_last_block,
   output logic [511:0]         bus_word,
-  output logic [7:0]           bus_valid,
-  output logic [15:0]          bus_quadrant,
   output logic [15:0]          bus_position,
-  output logic [7:0]           bus_first
+  output logic [3:0][7:0]      bus_hit,
+  output logic [3:0][7:0][1:0] bus_opened
 );
 
   // framing state
@@ -325,6 +324,26 @@ module rqd_parser (
     assign word_position[w] = position;
   end
 
+  // Quadrant hits and the count of staging entries opened up to each word are
+  // registered with the bus, so the quadrants' word clock gate enables start
+  // at flops. A quad opens at most three entries in one quadrant.
+  logic [3:0][7:0]      word_hit;
+  logic [3:0][7:0][1:0] word_opened;
+  logic [3:0][2:0]      quadrant_opens;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quadrant
+    always_comb begin
+      quadrant_opens[q] = 3'd0;
+      for (int w = 0; w < 8; w++) begin
+        word_hit[q][w] = word_valid[w] && word_quadrant[w] == 2'(q);
+        quadrant_opens[q] = quadrant_opens[q] + 3'(word_hit[q][w] && word_first[w]);
+        word_opened[q][w] = quadrant_opens[q][1:0];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!core_reset_n) quadrant_opens[q] <= 3'd3);
+  end
+
   // the packet ending in each slot, and one closed without a slot
   logic [63:0] slot_header [4];
   logic [31:0] slot_wdata [4];
@@ -418,15 +437,15 @@ module rqd_parser (
       lane_base <= 2'd0;
       end_valid <= 4'd0;
       end_hunt <= 1'b0;
-      bus_valid <= 8'd0;
-      bus_first <= 8'd0;
+      bus_hit <= '0;
+      bus_opened <= '0;
     end else begin
       if (parsed_valid)
         lane_base <= lane_base + parsed_rank[3] + 2'd1;
       end_valid <= pick_valid;
       end_hunt <= parsed_hunt;
-      bus_valid <= word_valid;
-      bus_first <= word_first;
+      bus_hit <= word_hit;
+      bus_opened <= word_opened;
     end
 
   always_ff @(posedge clk) begin
@@ -435,7 +454,6 @@ module rqd_parser (
     end_first_lane <= (parsed_close || cont_ends) ? lane_base - 2'd1 : lane_base;
     tail_lane <= slot_lane;
     bus_word <= parsed_quad;
-    bus_quadrant <= word_quadrant;
     bus_position <= word_position;
   end
 

@@ -5,10 +5,9 @@ module rqd_quad_queue (
   input  logic [1:0]        quadrant,
 
   input  logic [511:0]      bus_word,
-  input  logic [7:0]        bus_valid,
-  input  logic [15:0]       bus_quadrant,
   input  logic [15:0]       bus_position,
-  input  logic [7:0]        bus_first,
+  input  logic [7:0]        bus_hit,
+  input  logic [7:0][1:0]   bus_opened,
 
   input  logic [3:0][29:0]  block_address,
   input  logic [3:0][26:0]  block_upper_next,
@@ -35,11 +34,8 @@ module rqd_quad_queue (
   localparam int CREDITS = 8;
 
   // write-data staging: 16 block entries, word p of entry e in store[e][p]
-  logic [7:0]             hit;
-  logic [7:0]             open;
-  logic [7:0][3:0]        word_entry;
-  logic [2:0]             open_total;
-  logic [3:0]             entry_write;
+  logic [7:0][1:0]        word_residue;
+  logic [1:0]             open_total;
   logic [3:0]             entry_last;
   logic [15:0]            entry_read;
   logic [4:0]             entry_count;
@@ -78,17 +74,11 @@ module rqd_quad_queue (
   logic [3:0]             data_credits;
 
   // capture from the quad bus
-  assign entry_last = entry_write - 4'd1;
-
-  always_comb begin
-    open_total = '0;
-    for (int w = 0; w < 8; w++) begin
-      hit[w] = bus_valid[w] & (bus_quadrant[2*w+:2] == quadrant);
-      open[w] = hit[w] & bus_first[w];
-      open_total = open_total + {2'b00, open[w]};
-      word_entry[w] = entry_last + {1'b0, open_total};
-    end
+  for (genvar w = 0; w < 8; w++) begin : g_bus
+    assign word_residue[w] = entry_last[1:0] + bus_opened[w];
   end
+
+  assign open_total = bus_opened[7];
 
   // A quad reaches at most four entries of one quadrant, the one still
   // filling and three new ones, so entry bits 1:0 pick a distinct store
@@ -106,7 +96,7 @@ module rqd_quad_queue (
 
       for (genvar i = 0; i < 4; i++) begin : g_word
         localparam int W = 2 * i + 1 - p % 2;
-        assign select[i] = hit[W] & (word_entry[W][1:0] == 2'(r)) & (bus_position[2*W+:2] == 2'(p));
+        assign select[i] = bus_hit[W] & (word_residue[W] == 2'(r)) & (bus_position[2*W+:2] == 2'(p));
         assign term[i] = {64{select[i]}} & bus_word[64*W+:64];
       end
 
@@ -149,20 +139,21 @@ module rqd_quad_queue (
         consume = {1'b0, item_head[0]};
   end
 
+  // entry_last starts one below entry 0, where the first open lands
   always_ff @(posedge clk)
     if (!core_reset_n) begin
-      entry_write <= '0;
+      entry_last <= 4'hf;
       entry_read <= 16'h0001;
       entry_count <= '0;
     end else begin
-      entry_write <= entry_write + {1'b0, open_total};
+      entry_last <= entry_last + {2'b00, open_total};
       case (consume)
         2'd1: entry_read <= {entry_read[14:0], entry_read[15]};
         2'd2: entry_read <= {entry_read[13:0], entry_read[15:14]};
         2'd3: entry_read <= {entry_read[12:0], entry_read[15:13]};
         default: entry_read <= entry_read;
       endcase
-      entry_count <= entry_count + {2'b00, open_total} - {3'b000, consume};
+      entry_count <= entry_count + {3'b000, open_total} - {3'b000, consume};
     end
 
   assign staging_fill = entry_count;
@@ -359,7 +350,6 @@ module rqd_quad_queue (
 
   assert property (@(posedge clk) disable iff (!core_reset_n) {3'b000, consume} <= entry_count);
   assert property (@(posedge clk) disable iff (!core_reset_n) block_total <= 3'd4);
-  assert property (@(posedge clk) disable iff (!core_reset_n) open_total <= 3'd3);
-  assert property (@(posedge clk) disable iff (!core_reset_n) entry_count + {2'b00, open_total} <= 5'd16);
+  assert property (@(posedge clk) disable iff (!core_reset_n) entry_count + {3'b000, open_total} <= 5'd16);
 
 endmodule

@@ -14,9 +14,7 @@ module rqd_splitter (
   input  logic [127:0]         pkt_wdata,
   input  logic [31:0]          pkt_alloc,
 
-  input  logic [7:0]           bus_valid,
-  input  logic [15:0]          bus_quadrant,
-  input  logic [7:0]           bus_first,
+  input  logic [3:0][1:0]      bus_opens,
   output logic                 front_hold,
 
   input  logic [3:0][3:0]      queue_fill,
@@ -164,7 +162,6 @@ module rqd_splitter (
   logic [3:0][49:0]           mode_term;
   logic [2:0]                 accepted_arrived;
 
-  logic [3:0][2:0]            bus_opens;
   logic [3:0]                 staging_hold;
   logic                       group_hold;
 
@@ -657,12 +654,7 @@ module rqd_splitter (
   assign group_hold = ({3'b000, head_valid} + {1'b0, fifo_count} + {3'b000, grp_valid}) > 4'd3;
 
   for (genvar q = 0; q < 4; q++) begin : g_hold
-    always_comb begin
-      bus_opens[q] = '0;
-      for (int w = 0; w < 8; w++)
-        bus_opens[q] = bus_opens[q] + {2'b00, bus_valid[w] & bus_first[w] & (bus_quadrant[2*w+:2] == 2'(q))};
-    end
-    assign staging_hold[q] = ({1'b0, staging_fill[q]} + {3'b000, bus_opens[q]}) > 6'd7;
+    assign staging_hold[q] = ({1'b0, staging_fill[q]} + {4'b0000, bus_opens[q]}) > 6'd7;
   end
 
   always_ff @(posedge clk)

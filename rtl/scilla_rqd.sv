@@ -77,10 +77,10 @@ module scilla_rqd (
   logic [127:0]         pkt_wdata;
   logic [31:0]          pkt_alloc;
   logic [511:0]         bus_word;
-  logic [7:0]           bus_valid;
-  logic [15:0]          bus_quadrant;
   logic [15:0]          bus_position;
-  logic [7:0]           bus_first;
+  logic [3:0][7:0]      bus_hit;
+  logic [3:0][7:0][1:0] bus_opened;
+  logic [3:0][1:0]      bus_opens;
   logic                 event_crc_error;
   logic                 event_seq_error;
   logic                 status_hunting;
@@ -174,10 +174,9 @@ module scilla_rqd (
     .pkt_wdata           (pkt_wdata),
     .pkt_alloc           (pkt_alloc),
     .bus_word            (bus_word),
-    .bus_valid           (bus_valid),
-    .bus_quadrant        (bus_quadrant),
     .bus_position        (bus_position),
-    .bus_first           (bus_first),
+    .bus_hit             (bus_hit),
+    .bus_opened          (bus_opened),
     .event_crc_error     (event_crc_error),
     .event_seq_error     (event_seq_error),
     .status_hunting      (status_hunting),
@@ -185,6 +184,8 @@ module scilla_rqd (
   );
 
   // splitter and mapper
+  assign bus_opens = {bus_opened[3][7], bus_opened[2][7], bus_opened[1][7], bus_opened[0][7]};
+
   rqd_splitter u_splitter (
     .clk               (clk),
     .core_reset_n      (core_reset_n),
@@ -196,9 +197,7 @@ module scilla_rqd (
     .pkt_header        (pkt_header),
     .pkt_wdata         (pkt_wdata),
     .pkt_alloc         (pkt_alloc),
-    .bus_valid         (bus_valid),
-    .bus_quadrant      (bus_quadrant),
-    .bus_first         (bus_first),
+    .bus_opens         (bus_opens),
     .front_hold        (front_hold),
     .queue_fill        (queue_fill),
     .staging_fill      (staging_fill),
@@ -264,10 +263,9 @@ module scilla_rqd (
       .scan_en          (scan_en),
       .quadrant         (2'(n)),
       .bus_word         (bus_word),
-      .bus_valid        (bus_valid),
-      .bus_quadrant     (bus_quadrant),
       .bus_position     (bus_position),
-      .bus_first        (bus_first),
+      .bus_hit          (bus_hit[n]),
+      .bus_opened       (bus_opened[n]),
       .block_address    (block_address),
       .block_upper_next (block_upper_next),
       .block_size       (block_size),
