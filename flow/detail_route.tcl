@@ -5,12 +5,11 @@ read_db $flow_dir/5_3_grt.odb
 if {![grt::have_routes]} {
   error "5_3_grt.odb holds no global routes"
 }
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $flow_dir/route_maze.log \
-  -bottom_routing_layer M1 \
-  -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 5 \
   -verbose 1

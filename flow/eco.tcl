@@ -56,8 +56,6 @@ puts "eco: [dict size $touched] nets routed again"
 if {[llength $changed]} {
   detailed_route \
     -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer M1 \
-    -top_routing_layer $max_routing_layer \
     -droute_end_iter $route_end_iteration \
     -verbose 1
 }
