@@ -12,9 +12,12 @@ settings to the rules below, and CI runs it.
 Outline
 -------
 
-The outline follows from the synthesized area at 52% utilisation. The
-floorplan stage measures the netlist and writes the derivation to
-``build/flow/2_outline.tcl``:
+The outline is fixed at RTL freeze. It is the core that gives 52%
+utilisation to the area measured then, as a strip of 4:1, rounded to whole
+rows and sites, and it is set in ``flow/settings.tcl``
+(``core_width``, ``core_height``). The floorplan stage still measures the
+netlist and writes the figures below, with the utilisation that the frozen
+outline gives it, to ``build/flow/2_outline.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -23,11 +26,11 @@ floorplan stage measures the netlist and writes the derivation to
      - Value
      - Source
    * - standard-cell area after synthesis
-     - 18,498 um2
-     - run P3, kit Liberty areas at SS
+     - 18,534 um2
+     - run P4, kit Liberty areas at SS
    * - scan flops
-     - 33,260
-     - run P3
+     - 33,320
+     - run P4
    * - growth of each flop to its scan twin
      - 0.0729 um2
      - SDFHx1 against DFFHQNx1
@@ -35,17 +38,21 @@ floorplan stage measures the netlist and writes the derivation to
      - 5,805 um2
      - 20 x fakeregfile_64x64 and 4 x fakeregfile_128x64
    * - core area
-     - (18,498 + 33,260 x 0.0729 + 5,805) / 0.52 = 51,400 um2
+     - (18,534 + 33,320 x 0.0729 + 5,805) / 0.52 = 51,477 um2
      -
-   * - core
-     - 453.276 x 113.400 um (4.0:1)
-     - rows of 0.27 um, sites of 0.054 um
+   * - core height
+     - sqrt(51,477 / 4) = 113.44 um, rounded to 420 rows of 0.27 um = 113.400 um
+     -
+   * - core width
+     - 51,477 / 113.400 = 453.93 um, rounded to sites of 0.054 um = 453.924 um
+     -
    * - die
      - core plus 2.16 um on every side
      -
 
-The placed utilisation in run P3 is 52.8%, with the cells that repair adds.
-The outline is fixed at RTL freeze from the area measured then.
+The placed utilisation in run P4 is 52.8%, with the cells that repair adds.
+The clock tree, hold repair and routing repair add about another 8% of cell
+area (run C1), which the 48% of the core left free takes up.
 
 Columns
 -------

@@ -759,5 +759,15 @@ set back from the east edge so that the port rows keep their taps. The
 register file and the register port's synchronizers sit beside the ``reg_*``
 pins.
 
+The RTL is frozen. The measured standard-cell area is 18,534 um2 after
+synthesis (113,771 cells, 33,330 flops) and the macro area 5,805 um2, and
+the outline that 52% utilisation gives them as a 4:1 strip is a core of
+453.924 x 113.400 um. From freeze on, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+The block is flat, so the sign-off's timing of the whole layout is already
+its flat timing. There is no partition whose timing view could differ from
+its place in the block.
+
 The derivation of the outline, the track count at each column boundary and
 the power grid are given in :doc:`floorplan`.

@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FILE)
 set_parasitics
 set block [ord::get_db_block]
 
-# outline from the synthesized area
+# measured area against the frozen outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,25 +27,20 @@ set flop_master [[ord::get_db] findMaster ${scan_flop}_ASAP7_75t_$primary_vt]
 set twin_master [[ord::get_db] findMaster ${scan_twin}_ASAP7_75t_$primary_vt]
 set scan_growth [expr {[microns [$twin_master getWidth]] - [microns [$flop_master getWidth]]}]
 set scan_growth [expr {$scan_growth * [microns [$flop_master getHeight]]}]
+set scanned_area [expr {$cell_area + $scan_flops * $scan_growth}]
+set utilisation [expr {($scanned_area + $macro_area) / ($core_width * $core_height)}]
 
-set outline $flow_dir/2_outline.tcl
-set handle [open $outline w]
+set handle [open $flow_dir/2_outline.tcl w]
 puts $handle "set synth_cell_area [format %.3f $cell_area]"
 puts $handle "set scan_flops $scan_flops"
 puts $handle "set scan_cell_growth [format %.5f $scan_growth]"
 puts $handle "set macro_area [format %.3f $macro_area]"
-puts $handle "set core_utilisation $core_utilisation"
-puts $handle "set core_aspect $core_aspect"
-puts $handle {set cell_area [expr {$synth_cell_area + $scan_flops * $scan_cell_growth}]}
-puts $handle {set core_area [expr {($cell_area + $macro_area) / $core_utilisation}]}
-puts $handle {set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]}
-puts $handle {set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]}
+puts $handle "set core_width $core_width"
+puts $handle "set core_height $core_height"
+puts $handle "set utilisation [format %.4f $utilisation]"
 close $handle
-source $outline
-set handle [open $outline]
-puts [read $handle]
-close $handle
-puts [format "outline: core %.3f x %.3f um, %.0f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+puts [format "outline: core %.3f x %.3f um, %.1f%% of it for the scanned cells and macros" \
+  $core_width $core_height [expr {100 * $utilisation}]]
 
 # die and rows
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -28,7 +28,9 @@ set scan_exclude {*.u_stage0 *.u_stage1}
 set scan_chains_core 16
 set scan_chains_port 1
 
-# floorplan
+# floorplan; the outline is fixed at RTL freeze, from the area then measured at 52% utilisation
+set core_width 453.924
+set core_height 113.400
 set core_utilisation 0.52
 set core_aspect 4.0
 set core_margin 2.16
