@@ -2,3 +2,7 @@ run,date,commit,stage reached,setup WNS ps (SS func),setup TNS ps,hold WNS ps,ov
 S1,2026-12-24,5be3512,synthesis,,,,,,17918,110875,p1_first_placement.rst
 P1,2026-12-24,5be3512,detailed placement,-629.1,-3461820.4,not run,not run,not run,24044,142010,p1_first_placement.rst
 P3,2026-12-24,508b842,detailed placement,13.4,0.0,not run,0,not run,21216,114943,p3_placement.rst
+C1,2026-12-24,2192059,clock tree and repair,-0.7,-0.7,-27.2 (FF),not run,not run,22869,127793,c1_clock_tree.rst
+G1,2026-12-24,3327a41,global route and repair,-70.5,-31647.8,-65.7 (FF),0,not run,22908,127950,g1_global_route.rst
+P4,2026-12-24,ed67bf1,detailed placement,-25.4,-133.0,not run,0,not run,21261,115403,p4_word_gate_enables.rst
+R1,2026-12-24,26d2408,detailed route (stopped in pass 2),,,,0 (G1),73985 after pass 1,,,r1_detailed_route.rst

@@ -16,46 +16,67 @@ macro rows on the south edge and the tracking banks at the east end.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow through detailed placement are done, and placed
-timing meets 1.0 GHz at the slow corner. Clock tree, routing, GDS and the
-first full `signoff run` are the open work; until that run exists, the
-sign-off checks that need a layout (slack after extraction, clocks, power,
-IR drop, DRC, LVS, equivalence, gate-level simulation) have not been made.
+The design is **not signed off**, and no full `signoff run` has been made:
+detailed routing has not yet finished on this machine. The RTL is frozen
+(commit bcc4445) with the outline 453.924 x 113.400 um, derived in
+[doc/floorplan.rst](doc/floorplan.rst). The last RTL change (commit ed67bf1)
+moved the enables of the queues' word clock gates behind registered bus tags,
+called for by run G1, where 1,953 such enables missed setup at global route.
+
+The layout figures below are of the RTL before that change (runs C1 and G1
+on the placement of run P3). The frozen RTL has been taken through placement
+only (run P4).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Standard cells after synthesis | 96,000 planned, 144,000 at most | 113,108 (33,270 flops, 343 clock gates) | P3, 508b842 |
-| Standard cells after placement | | 114,943 | P3, 508b842 |
-| Cell area after placement | | 21,216 um2, macros 5,805 um2 | P3, 508b842 |
-| Core | strip of about 4:1 | 453.3 x 113.4 um | P3, 508b842 |
-| Utilisation | 52% | 52.8% | P3, 508b842 |
-| SLVT share | at most 25% of cells | 6.7% | P3, 508b842 |
-| Setup WNS / TNS, SS, func, placed | 0 | +13.4 ps / 0 ps | P3, 508b842 |
-| Global routing overflow, placed | 0 | 0 (30.3% of resources) | P3, 508b842 |
-| Throughput (`bench_accept_pct`) | 100 | 100.00 | `test=workload`, 20b65c6 |
-| Tail flit to first block access | at most 11 cycles | 10 | `test=latency`, 20b65c6 |
-| Tracking read | at most 3 cycles | 3 | `test=latency`, 20b65c6 |
-| Coverage, lines and branches | 90% | passed | `signoff --only coverage`, 20b65c6 |
-| Mutants, all / control | 85% / 70% | 28 of 30 / 20 of 20 | `signoff --only mutants`, 6eae376 |
-| Clock skew, insertion, hold at FF, IR drop, DRC, LVS | see the specification | not yet measured | |
+| Standard cells after synthesis | 96,000 planned, 144,000 at most | 113,771 (33,330 flops, 343 clock gates) | P4, ed67bf1 |
+| Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um (52.0% of it for the scanned cells and macros after synthesis) | P4, bcc4445 |
+| Utilisation after placement | 52% | 52.8% | P4, ed67bf1 |
+| SLVT share | at most 25% of cells | 6.5% placed (P4); 8.5% at global route (G1, `make targets`) | P4, ed67bf1; G1, 3327a41 |
+| Setup WNS / TNS, SS, func, placed | 0 | -25.4 / -133.0 ps (front end; word-gate enables +224.5 ps) | P4, ed67bf1 |
+| Clock skew, all sinks with SRAM pins, SS, placement estimate | 80 ps | 66.4 ps (SRAM pins alone 55.2), `make clock-report` | G1, 3327a41 |
+| Insertion delay, SS, placement estimate | at most 350 ps | 305.5 ps at the latest sink | G1, 3327a41 |
+| Clock-tree slew, every corner, placement estimate | 60 ps | 66.7 ps, 5 pins over at SS (copies added at global route) | G1, 3327a41 |
+| Setup WNS / TNS, SS, after the tree | 0 | -0.7 / -0.7 ps | C1, 2192059 |
+| Hold WNS / TNS, FF, after the tree | 0 | -27.2 / -10,778 ps | C1, 2192059 |
+| Setup WNS / TNS, SS, global route | 0 | -70.5 / -31,648 ps | G1, 3327a41 |
+| Hold WNS, FF / SS, global route | 0 | -65.7 / -34.8 ps | G1, 3327a41 |
+| Global routing overflow | 0 | 0 (32.6% of resources) | G1, 3327a41 |
+| Hold-buffer area | under 10% of cell area | 3.7% at global route (11,547 cells, 842 of 22,980 um2, `make targets`) | G1, 3327a41 |
+| Utilisation at global route | | 56.3% | G1, 3327a41 |
+| Throughput (`bench_accept_pct`) | 100 | 100.00 | `test=workload`, ed67bf1 |
+| Tail flit to first block access | at most 11 cycles | 10 | `test=latency`, ed67bf1 |
+| Tracking read | at most 3 cycles | 3 | `test=latency`, ed67bf1 |
+| Coverage, lines / branches | 90% | 99.9% / 99.4% | `signoff --only coverage`, ed67bf1 |
+| Mutants, all / control | 85% / 70% | 28 of 30 / 20 of 20 | `signoff --only mutants`, ed67bf1 |
+| Detailed-route DRC, extracted timing, IR drop, power, DRC, LVS, equivalence, gate-level simulation | see the specification | not yet measured | |
 
-Run P3 is recorded in [runs/](runs/). Figures from the macros' Liberty rest
-on a typical-only view and are estimates.
+The runs are recorded in [runs/](runs/), with report excerpts of run G1
+(clock report, layer usage, worst setup and hold paths) in
+[runs/reports/](runs/reports/). Figures from the macros' Liberty
+rest on a typical-only view and are estimates.
 
 Open items:
 
-- Clock tree, post-tree repair, routing, ECO and GDS (scripts written, not yet
-  run to GDS on this database), and the first full `signoff run` in both
-  modes.
-- Scan shift simulation through every chain, and the clock report of skew
-  and insertion per sink class, which need the routed database.
+- Detailed routing. On 12 threads it passed the machine's 47 GB and was
+  stopped by the kernel; on 8 threads it needed more than 47 GB and ran about
+  two hours without finishing its second pass (run R1). The ECO stage, fill,
+  GDS and the first full `signoff run` in both modes follow it, and
+  `make signoff` runs them with the project's own scripts.
+- Timing on the frozen RTL after the tree and routing: the front-end paths of
+  run P4 (-25.4 ps at placement) and the hold misses of scan paths between
+  gated and free registers at FF (run C1, G1).
+- The clock tree is built on the placement estimate and is less even on the
+  routes (run G1, 113 ps between two neighbouring scan stages at FF).
+- `repair_timing` crashes in this OpenROAD with its default moves once
+  routes exist; the flow uses a fixed move sequence (run G1).
 - Two mutants survive: one changes only when the parser's hold rises (a
   throughput difference of one cycle in a burst, with no rule in the
   specification to check it against), and one sits in checker logic that no
   input reaches (the proof did not finish, so it counts as a survivor).
 - The trial synthesis at three decode lanes was not made: the RTL is written
   for four lanes, which finding R5 of the design review requires.
+- The hand-off LEF and Liberty views are not yet built.
 
 ## Using it
 
@@ -73,6 +94,10 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make ci-place` | the flow through global placement with its own checks |
 | `make check-floorplan` | holds a placed database to the floorplan and scan targets |
 | `make gds` | clock tree, routing, ECO, fill and GDS |
+| `make signoff` (or `make`) | GDS, then `signoff run signoff/scilla_rqd.toml` and the project's own scripts, each also on a bad input |
+| `make scan-shift`, `make scan-shift-test` | shift through all 17 chains of the final netlist in Icarus; the test variant must fail on a chain with a stage skipped |
+| `make clock-report`, `make clock-report-test` | skew, insertion and slew by sink class at every corner and mode |
+| `make targets`, `make targets-test` | SLVT share, hold-buffer area and placed utilisation |
 | `signoff run signoff/scilla_rqd.toml` | the sign-off |
 
 `build/` holds every result; it may be a link to a cache folder.
