@@ -17,6 +17,9 @@ proc open_corners {odb} {
   unset_dont_use [get_lib_cells $::hold_cells]
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_clock_layer-$::max_routing_layer
   set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $::routing_adjustment
+  foreach {layer adjustment} $::routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 }
 
 # the port budgets count from the registers' mean clock arrival, so the SDC is read once the tree is timed

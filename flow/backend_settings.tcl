@@ -36,11 +36,15 @@ set hold_passes 5
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}
 set repair_utilisation 70
 
-# global route
+# global route: each layer's share of tracks held back. M2 carries the cells' pin access and M3 the
+# short hops above it, where run R1's detailed route left 20,712 and 3,188 end-of-line keep-outs
+# and 7,039 and 2,118 shorts after its first pass on a uniform 0.25
+set routing_layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 30
 
-# detailed route
-set route_end_iteration 64
+# detailed route: passes at most; a bounded route ends with its database written, violations and all,
+# where a stopped one leaves nothing
+set route_end_iteration 30
 
 # fill and stream
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -9,10 +9,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -output_maze $flow_dir/route_maze.log \
   -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 5 \
   -verbose 1
 
 check_antennas -report_file $reports/route_antennas.txt
+
+source flow/net_names.tcl
+rename_instance_nets
 write_db $flow_dir/5_4_route.odb

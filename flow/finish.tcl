@@ -23,6 +23,9 @@ foreach bterm [$block getBTerms] {
   puts "finish: net of port $name renamed"
 }
 
+source flow/net_names.tcl
+rename_instance_nets
+
 # views for hand-off; the netlist leaves out cells that have no logic
 write_db $flow_dir/6_final.odb
 write_def $flow_dir/6_final.def

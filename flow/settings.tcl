@@ -76,7 +76,10 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # placement
-set place_density_addon 0.4
+# placement density: the uniform density plus this share of the free area above it. Run R1's
+# detailed route left most violations on M2 beside the pins of the densest cells (target 0.71),
+# so the cells spread to about 0.64
+set place_density_addon 0.25
 set repair_margin 20
 set case_held_inputs {test_mode}
 set min_routing_layer M2

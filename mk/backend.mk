@@ -54,7 +54,7 @@ $(FLOW_DIR)/5_3_grt.odb: $(FLOW_DIR)/stamps/grt.sha
 	@cat $(REPORTS)/grt_summary.txt
 
 # detailed route
-$(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/5_3_grt.odb $(FRONT_COMMON) flow/backend_settings.tcl flow/detail_route.tcl FORCE
+$(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/5_3_grt.odb $(FRONT_COMMON) flow/backend_settings.tcl flow/detail_route.tcl flow/net_names.tcl FORCE
 	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
@@ -72,7 +72,7 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 
 # fill, hand-off views and final timing; FINISH_FROM=5_4_route finishes the routed database without the ECO
 FINISH_FROM ?= 5_5_eco
-$(FLOW_DIR)/stamps/finish.sha: $(FLOW_DIR)/$(FINISH_FROM).odb $(BACKEND_COMMON) flow/finish.tcl FORCE
+$(FLOW_DIR)/stamps/finish.sha: $(FLOW_DIR)/$(FINISH_FROM).odb $(BACKEND_COMMON) flow/finish.tcl flow/net_names.tcl FORCE
 	$(call checksum,NUM_THREADS=$(NUM_THREADS) FINISH_FROM=$(FINISH_FROM))
 
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/finish.sha
