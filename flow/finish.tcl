@@ -2,8 +2,15 @@ source flow/backend_common.tcl
 open_corners $flow_dir/$::env(FINISH_FROM).odb
 set block [ord::get_db_block]
 
-# fill: every gap in every row, taps kept
-filler_placement $fill_cells
+# fill: every gap in every row, taps kept. The placer fills beside each cell with the filler of its
+# threshold flavour (DPL-0050 without one), so each filler is given in every flavour
+set fillers {}
+foreach cell $fill_cells {
+  foreach vt $vt_flavours {
+    lappend fillers [regsub {_[A-Z]+$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

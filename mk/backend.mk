@@ -70,8 +70,9 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	$(call run,eco,5_5_eco.log,$(ROUTER) flow/eco.tcl)
 	@grep '^eco:' $(LOGS)/5_5_eco.log
 
-# fill, hand-off views and final timing; FINISH_FROM=5_4_route finishes the routed database without the ECO
-FINISH_FROM ?= 5_5_eco
+# fill, hand-off views and final timing. The routed database is finished without the ECO, whose
+# detailed route stops with DRT-1231 (a pin without access point); FINISH_FROM=5_5_eco takes the ECO
+FINISH_FROM ?= 5_4_route
 $(FLOW_DIR)/stamps/finish.sha: $(FLOW_DIR)/$(FINISH_FROM).odb $(BACKEND_COMMON) flow/finish.tcl flow/net_names.tcl FORCE
 	$(call checksum,NUM_THREADS=$(NUM_THREADS) FINISH_FROM=$(FINISH_FROM))
 
