@@ -6,3 +6,7 @@ C1,2026-12-24,2192059,clock tree and repair,-0.7,-0.7,-27.2 (FF),not run,not run
 G1,2026-12-24,3327a41,global route and repair,-70.5,-31647.8,-65.7 (FF),0,not run,22908,127950,g1_global_route.rst
 P4,2026-12-24,ed67bf1,detailed placement,-25.4,-133.0,not run,0,not run,21261,115403,p4_word_gate_enables.rst
 R1,2026-12-24,26d2408,detailed route (stopped in pass 2),,,,0 (G1),73985 after pass 1,,,r1_detailed_route.rst
+P5,2026-12-24,04e3a7c,detailed placement,-16.1,-28.9,not run,0,not run,21300,115803,g2_frozen_rtl.rst
+C2,2026-12-24,04e3a7c,clock tree and repair,-5.3,-12.5,-16.4 (FF),not run,not run,22977,128175,g2_frozen_rtl.rst
+G2,2026-12-24,04e3a7c,global route and repair,-225.5,-1490.4,-41.7 (FF),0,not run,23001,128258,g2_frozen_rtl.rst
+R2,2026-12-24,04e3a7c,detailed route,,,,0 (G2),0 after 8 passes,23001,128258,r2_detailed_route.rst
