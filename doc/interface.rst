@@ -151,7 +151,7 @@ Ports
    * - ``reg_addr``
      - in
      - 16
-     - byte address
+     - byte address of a 32-bit register; bits 1 and 0 are not decoded
    * - ``reg_wdata``
      - in
      - 32

@@ -38,8 +38,13 @@ reason = "four-phase handshake levels of the register port, each through rqd_syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata", "u_reg_port.held_rdata"]
+from = ["port_write", "port_address", "port_wdata", "u_reg_port.held_rdata"]
 reason = "access fields and read data are held stable while the synchronized request or acknowledge that selects them is high"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits select nothing"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
