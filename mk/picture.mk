@@ -5,4 +5,4 @@ $(REPORTS)/final.png: $(FLOW_DIR)/6_final.odb flow/image.tcl
 
 .PHONY: doc-image
 doc-image: $(REPORTS)/final.png
-	convert $< -resize 1000x -colors 64 doc/images/final.png
+	convert $(REPORTS)/final_grid.png -resize 1000x -colors 64 doc/images/final.png

@@ -10,3 +10,6 @@ P5,2026-12-24,04e3a7c,detailed placement,-16.1,-28.9,not run,0,not run,21300,115
 C2,2026-12-24,04e3a7c,clock tree and repair,-5.3,-12.5,-16.4 (FF),not run,not run,22977,128175,g2_frozen_rtl.rst
 G2,2026-12-24,04e3a7c,global route and repair,-225.5,-1490.4,-41.7 (FF),0,not run,23001,128258,g2_frozen_rtl.rst
 R2,2026-12-24,04e3a7c,detailed route,,,,0 (G2),0 after 8 passes,23001,128258,r2_detailed_route.rst
+E1,2026-12-24,8aa1edf,ECO repair (route stopped with DRT-1231),-200.8 before repair,-1083.4 before repair,-40.4 (FF) before repair,,,,,e1_eco.rst
+SO1,2026-12-25,8aa1edf,full sign-off on the route of R2,-200.8,-1083.0,-40.4 (FF),0 (G2),0 (routing and DRC deck),23073,129923,so1_signoff.rst
+SO1b,2026-12-25,8641667,sign-off structure and crossings only,,,,,,,,so1_signoff.rst

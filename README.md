@@ -9,74 +9,93 @@ tracking table and queues the blocks for the vault switch in four quadrant
 queues. It is a flat ASAP7 block at 1.0 GHz with 24 SRAM macros, taken from
 SystemVerilog to layout by the project's own Yosys and OpenROAD flow.
 
-![placed layout, run P3](doc/images/place_p3.png)
+![routed layout, run R2](doc/images/final.png)
 
-The picture shows run P3 after detailed placement: the four quadrant queues'
-macro rows on the south edge and the tracking banks at the east end.
+The picture shows the routed and filled layout of run R2 with its power
+grid: the four quadrant queues' macro rows on the south edge, the tracking
+banks at the east end, and the M6 to M9 straps over the strip.
 
 ## Status
 
-The design is **not signed off**, and no full `signoff run` has been made:
-detailed routing has not yet finished on this machine. The RTL is frozen
-(commit bcc4445) with the outline 453.924 x 113.400 um, derived in
-[doc/floorplan.rst](doc/floorplan.rst). The last RTL change (commit ed67bf1)
-moved the enables of the queues' word clock gates behind registered bus tags,
-called for by run G1, where 1,953 such enables missed setup at global route.
+The design is **not signed off**. The first full `signoff run` in both modes
+(run SO1, commit 8aa1edf, on the routed GDS of run R2) ends in SIGNOFF FAIL:
+23 checks pass, among them DRC, LVS, routing, the power grid, IR drop, power,
+gate-level simulation on both netlists, equivalence and coverage, and five
+fail (slack, clocks, electrical, structure and crossings). The last two were
+configuration faults, mended after the run (commit 8641667) and passed by
+`signoff run --only structure,crossings` (run SO1b). Every other miss has a
+row in [signoff/pending](signoff/pending) and is listed below. The ECO stage
+that is meant to close them stopped in its detailed route (run E1), so the
+final database is the route of run R2 without an ECO.
 
-The layout figures below are of the RTL before that change (runs C1 and G1
-on the placement of run P3). The frozen RTL has been taken through placement
-only (run P4).
+The RTL is frozen (commit bcc4445) with the outline 453.924 x 113.400 um,
+derived in [doc/floorplan.rst](doc/floorplan.rst). Since the block is flat,
+sign-off's timing is its flat timing.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Standard cells after synthesis | 96,000 planned, 144,000 at most | 113,771 (33,330 flops, 343 clock gates) | P4, ed67bf1 |
-| Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um (52.0% of it for the scanned cells and macros after synthesis) | P4, bcc4445 |
-| Utilisation after placement | 52% | 52.8% | P4, ed67bf1 |
-| SLVT share | at most 25% of cells | 6.5% placed (P4); 8.5% at global route (G1, `make targets`) | P4, ed67bf1; G1, 3327a41 |
-| Setup WNS / TNS, SS, func, placed | 0 | -25.4 / -133.0 ps (front end; word-gate enables +224.5 ps) | P4, ed67bf1 |
-| Clock skew, all sinks with SRAM pins, SS, placement estimate | 80 ps | 66.4 ps (SRAM pins alone 55.2), `make clock-report` | G1, 3327a41 |
-| Insertion delay, SS, placement estimate | at most 350 ps | 305.5 ps at the latest sink | G1, 3327a41 |
-| Clock-tree slew, every corner, placement estimate | 60 ps | 66.7 ps, 5 pins over at SS (copies added at global route) | G1, 3327a41 |
-| Setup WNS / TNS, SS, after the tree | 0 | -0.7 / -0.7 ps | C1, 2192059 |
-| Hold WNS / TNS, FF, after the tree | 0 | -27.2 / -10,778 ps | C1, 2192059 |
-| Setup WNS / TNS, SS, global route | 0 | -70.5 / -31,648 ps | G1, 3327a41 |
-| Hold WNS, FF / SS, global route | 0 | -65.7 / -34.8 ps | G1, 3327a41 |
-| Global routing overflow | 0 | 0 (32.6% of resources) | G1, 3327a41 |
-| Hold-buffer area | under 10% of cell area | 3.7% at global route (11,547 cells, 842 of 22,980 um2, `make targets`) | G1, 3327a41 |
-| Utilisation at global route | | 56.3% | G1, 3327a41 |
-| Throughput (`bench_accept_pct`) | 100 | 100.00 | `test=workload`, ed67bf1 |
-| Tail flit to first block access | at most 11 cycles | 10 | `test=latency`, ed67bf1 |
-| Tracking read | at most 3 cycles | 3 | `test=latency`, ed67bf1 |
-| Coverage, lines / branches | 90% | 99.9% / 99.4% | `signoff --only coverage`, ed67bf1 |
-| Mutants, all / control | 85% / 70% | 28 of 30 / 20 of 20 | `signoff --only mutants`, ed67bf1 |
-| Detailed-route DRC, extracted timing, IR drop, power, DRC, LVS, equivalence, gate-level simulation | see the specification | not yet measured | |
+| Standard cells after synthesis | 96,000 planned, 144,000 at most | 113,771 (33,330 flops, 343 clock gates) | SO1, 8aa1edf |
+| Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um (52.0% of it for the scanned cells and macros after synthesis) | P5, bcc4445 |
+| Utilisation after placement | 52% | 52.9% | P5, 04e3a7c |
+| Utilisation, routed | | 56% (cell area 23,073 um2 with taps, macros 5,805 um2) | SO1, 8aa1edf |
+| SLVT share | at most 25% of cells | 8.4% (10,903 of 129,923 cells) | SO1, 8aa1edf (`make targets`) |
+| Hold-buffer area | under 10% of cell area | 3.4% (10,898 cells, 794.5 of 23,073 um2) | SO1, 8aa1edf (`make targets`) |
+| Clock skew, all sinks with SRAM pins | 80 ps | 84.0 ps at SS (registers on the free tree 76.1, gated registers 59.6, SRAM pins 56.5); 74.7 at TT | SO1, 8aa1edf (`make clock-report`) |
+| Insertion delay | at most 350 ps | 343.3 ps at SS, latest sink | SO1, 8aa1edf (`make clock-report`) |
+| Clock-tree slew | 60 ps | 100.6 ps at SS, 25 pins over | SO1, 8aa1edf (`make clock-report`; signoff: 95.4 ps at TT, 16 pins) |
+| Setup WNS / TNS, SS, func | 0 | -200.8 ps / -1.083 ns, 26 endpoints | SO1, 8aa1edf |
+| Hold WNS, FF / TT / SS, func and shift | 0 | -40.4 / -34.5 / -24.3 ps (898 / 125 / 17 endpoints) | SO1, 8aa1edf |
+| Port skew at port registers, clk | 50 ps | 48.5 ps at SS | SO1, 8aa1edf |
+| Data slew | 320 ps | 507.7 ps at SS, 47 pins | SO1, 8aa1edf |
+| Detailed-route violations | 0 | 0 after 8 passes; DRC deck 0, LVS clean | R2, 04e3a7c; SO1, 8aa1edf |
+| Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 1.85% (12.9 mV) | SO1, 8aa1edf |
+| Power, `test=workload`, TT | | 227.9 mW (macros at 1.5 and 2.0 mW each) | SO1, 8aa1edf |
+| Throughput (`bench_accept_pct`) | 100 | 100 | SO1, 8aa1edf |
+| Tail flit to first block access | at most 11 cycles | 10 | SO1, 8aa1edf |
+| Tracking read | at most 3 cycles | 3 | SO1, 8aa1edf |
+| Coverage, lines / branches | 90% | 99.9% / 99.4% | SO1, 8aa1edf |
+| Mutants, all / control | 85% / 70% | 28 of 30 / 20 of 20 | SO1, 8aa1edf |
+| Scan shift, 17 chains | every chain | all 17 pass, 2,334 cycles | SO1, 8aa1edf (`make scan-shift`) |
+| Four-state reset simulation | no unknown control output | passes | SO1, 8aa1edf (`make fourstate`) |
 
-The runs are recorded in [runs/](runs/), with report excerpts of run G1
-(clock report, layer usage, worst setup and hold paths) in
-[runs/reports/](runs/reports/). Figures from the macros' Liberty
-rest on a typical-only view and are estimates.
+The runs are recorded in [runs/](runs/), with excerpts of run SO1's worst
+setup and hold paths and its clock report, and of run G1, in
+[runs/reports/](runs/reports/). Timing through the SRAMs rests on their
+typical-only views and is an estimate.
 
-Open items:
+Open items (rows of [signoff/pending](signoff/pending)):
 
-- Detailed routing. On 12 threads it passed the machine's 47 GB and was
-  stopped by the kernel; on 8 threads it needed more than 47 GB and ran about
-  two hours without finishing its second pass (run R1). The ECO stage, fill,
-  GDS and the first full `signoff run` in both modes follow it, and
-  `make signoff` runs them with the project's own scripts.
-- Timing on the frozen RTL after the tree and routing: the front-end paths of
-  run P4 (-25.4 ps at placement) and the hold misses of scan paths between
-  gated and free registers at FF (run C1, G1).
-- The clock tree is built on the placement estimate and is less even on the
-  routes (run G1, 113 ps between two neighbouring scan stages at FF).
-- `repair_timing` crashes in this OpenROAD with its default moves once
-  routes exist; the flow uses a fixed move sequence (run G1).
+- Setup at SS, -200.8 ps on 26 endpoints. The entry registers of a queue
+  reach the splitter's item counts across the strip and back, through two
+  175 um nets that the route put on the lower layers (266 and 189 ps of
+  wire). The same nets give the data slew misses (507.7 ps against
+  320 ps). The ECO adds repeaters to nets over 150 um, which took the path
+  to -77.3 ps on the resizer's estimate before its setup repair (run E1).
+- Hold on scan paths, -40.4 ps at FF on 898 endpoints in both modes. The
+  capturing stages hang on driver copies that global route added to the
+  clock tree (`clock_copy_34`, `clock_copy_41`) and are clocked 71 ps after
+  their neighbours. The ECO's 3,125 hold buffers took the estimate to
+  -23.6 ps but were never routed.
+- The clock tree on the routes: skew 84.0 ps at SS against 80, and slew up
+  to 100.6 ps at SS (25 pins, `make clock-report`; sign-off reads 95.4 ps on
+  16 pins at TT) against 60. Both come from the leaf nets of those driver
+  copies. The tree meets skew (54.7 ps) and slew on the placement estimate
+  (run C2) that it was built on.
+- The ECO stage (run E1): its detailed route stopped with DRT-1231, a
+  scan-enable pin beside the new cells that lost its access point.
+  `flow/eco.tcl` now also reroutes the nets of every abutting cell and
+  retries the route for a pin that the router names; this version has not
+  finished a run yet.
+- Detailed routing needs 47.8 GB at its peak on 8 threads (run R2), more
+  than this machine's memory without a swap file.
 - Two mutants survive: one changes only when the parser's hold rises (a
   throughput difference of one cycle in a burst, with no rule in the
   specification to check it against), and one sits in checker logic that no
   input reaches (the proof did not finish, so it counts as a survivor).
 - The trial synthesis at three decode lanes was not made: the RTL is written
   for four lanes, which finding R5 of the design review requires.
-- The hand-off LEF and Liberty views are not yet built.
+- The hand-off views (`make handoff`) have been built only from an older
+  global-routed database, not from the final one.
 
 ## Using it
 
@@ -93,7 +112,8 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports |
 | `make ci-place` | the flow through global placement with its own checks |
 | `make check-floorplan` | holds a placed database to the floorplan and scan targets |
-| `make gds` | clock tree, routing, ECO, fill and GDS |
+| `make gds` | clock tree, routing, fill and GDS (`FINISH_FROM=5_5_eco` takes the ECO) |
+| `make handoff` | GDS, abstract LEF, SDC, netlist, SPEF and one Liberty model per corner in `build/handoff/` |
 | `make signoff` (or `make`) | GDS, then `signoff run signoff/scilla_rqd.toml` and the project's own scripts, each also on a bad input |
 | `make scan-shift`, `make scan-shift-test` | shift through all 17 chains of the final netlist in Icarus; the test variant must fail on a chain with a stage skipped |
 | `make clock-report`, `make clock-report-test` | skew, insertion and slew by sink class at every corner and mode |
