@@ -79,6 +79,21 @@ Own scripts, in the same ``make signoff``:
    FOURSTATE FAIL: 197 unknown control output samples after reset
    four-state simulation: fails on the patched design, as it must
 
+``make signoff`` then fails on two of its nine steps, as
+``build/signoff_all.txt`` lists:
+
+.. code-block:: text
+
+   FAIL  signoff run signoff/scilla_rqd.toml -j 8 --record
+   ok    make --no-print-directory fourstate
+   ok    make --no-print-directory scan-shift
+   FAIL  make --no-print-directory clock-report
+   ok    make --no-print-directory targets
+   ok    make --no-print-directory fourstate-test
+   ok    make --no-print-directory scan-shift-test
+   ok    make --no-print-directory clock-report-test
+   ok    make --no-print-directory targets-test
+
 The clock report (``reports/so1_clock_report.txt``) reads the latest sink
 at 343.3 ps, within 350. It finds skew and slew misses that the tree did
 not have on the placement estimate it was built on (run C2: 54.7 ps): the

@@ -79,7 +79,7 @@ Open items (rows of [signoff/pending](signoff/pending)):
 - The clock tree on the routes: skew 84.0 ps at SS against 80, and slew up
   to 100.6 ps at SS (25 pins, `make clock-report`; sign-off reads 95.4 ps on
   16 pins at TT) against 60. Both come from the leaf nets of those driver
-  copies. The tree meets skew (54.7 ps) and slew on the placement estimate
+  copies. The tree meets skew (54.7 ps) on the placement estimate
   (run C2) that it was built on.
 - The ECO stage (run E1): its detailed route stopped with DRT-1231, a
   scan-enable pin beside the new cells that lost its access point.
