@@ -13,3 +13,4 @@ R2,2026-12-24,04e3a7c,detailed route,,,,0 (G2),0 after 8 passes,23001,128258,r2_
 E1,2026-12-24,8aa1edf,ECO repair (route stopped with DRT-1231),-200.8 before repair,-1083.4 before repair,-40.4 (FF) before repair,,,,,e1_eco.rst
 SO1,2026-12-25,8aa1edf,full sign-off on the route of R2,-200.8,-1083.0,-40.4 (FF),0 (G2),0 (routing and DRC deck),23073,129923,so1_signoff.rst
 SO1b,2026-12-25,8641667,sign-off structure and crossings only,,,,,,,,so1_signoff.rst
+E2,2026-12-25,23028e1,ECO repair and route (stopped in pass 1),,,,,36167 after pass 0,,,e2_eco.rst

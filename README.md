@@ -84,8 +84,10 @@ Open items (rows of [signoff/pending](signoff/pending)):
 - The ECO stage (run E1): its detailed route stopped with DRT-1231, a
   scan-enable pin beside the new cells that lost its access point.
   `flow/eco.tcl` now also reroutes the nets of every abutting cell and
-  retries the route for a pin that the router names; this version has not
-  finished a run yet.
+  retries the route for a pin that the router names. That version (run E2)
+  routed past the fault, but rerouting 10,512 nets left 36,167 violations
+  after the first pass, and the run was stopped. Most of the change is the
+  3,125 hold buffers that the clock copies call for.
 - Detailed routing needs 47.8 GB at its peak on 8 threads (run R2), more
   than this machine's memory without a swap file.
 - Two mutants survive: one changes only when the parser's hold rises (a
