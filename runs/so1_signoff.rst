@@ -102,5 +102,9 @@ latest ones hang on driver copies that global route added where a tree
 net routed slower than its slew target. ``reports/so1_worst_paths.txt``
 holds the worst setup and hold paths of the run.
 
-Not judged in this run: the ECO, which did not finish (run E1); the
-hand-off views, built so far only from an older database.
+``make handoff`` (commit 23028e1) then wrote the hand-off views from the
+same final database. Its SS and FF sessions, each with only its own corner
+loaded, read the sign-off's worst slacks (setup -200.81 ps at SS, hold
+-24.27 ps at SS and -40.44 ps at FF).
+
+Not judged in this run: the ECO, which did not finish (runs E1 and E2).

@@ -57,6 +57,7 @@ sign-off's timing is its flat timing.
 | Mutants, all / control | 85% / 70% | 28 of 30 / 20 of 20 | SO1, 8aa1edf |
 | Scan shift, 17 chains | every chain | all 17 pass, 2,334 cycles | SO1, 8aa1edf (`make scan-shift`) |
 | Four-state reset simulation | no unknown control output | passes | SO1, 8aa1edf (`make fourstate`) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built from the final database; the SS and FF models' sessions read the same worst slacks as sign-off | SO1 database, 23028e1 (`make handoff`) |
 
 The runs are recorded in [runs/](runs/), with excerpts of run SO1's worst
 setup and hold paths and its clock report, and of run G1, in
@@ -96,8 +97,6 @@ Open items (rows of [signoff/pending](signoff/pending)):
   input reaches (the proof did not finish, so it counts as a survivor).
 - The trial synthesis at three decode lanes was not made: the RTL is written
   for four lanes, which finding R5 of the design review requires.
-- The hand-off views (`make handoff`) have been built only from an older
-  global-routed database, not from the final one.
 
 ## Using it
 
