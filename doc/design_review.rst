@@ -36,8 +36,8 @@ that covers it. Runs named ``test=...`` are runs of the top-level testbench.
      - high
      - write data crosses the strip once on the quad bus, and each quadrant
        captures its own words
-     - placement and global-route runs in runs/ (P3, G1), with the usage of
-       each layer
+     - placement and global-route runs in runs/ (P3, G1, G2), with the usage
+       of each layer, and the route of run R2 with no violation
    * - R4
      - An unaligned 128-byte write puts two blocks into one quadrant, and a
        younger read of the same block could enter staging first
