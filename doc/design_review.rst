@@ -129,8 +129,9 @@ itself, with a cycle model of one quadrant around the two changed modules.
      - medium
      - the block queue computes the room after a cycle with and without a
        push from its own registers, and the push only selects
-     - runs G3 and SO2: the pop loop still misses setup, because the
-       placer puts the pop gate by the SRAMs (open, in signoff/pending)
+     - runs G3 and SO2: the pop loop still missed setup, because the
+       placer put the pop gate by the SRAMs; replaced by the push
+       registers (P1)
    * - F2
      - Under contention for one quadrant an item enters the FIFO one cycle
        later than with an exact count; the section claimed no latency
@@ -153,3 +154,51 @@ itself, with a cycle model of one quadrant around the two changed modules.
        holds no command after the block's reset
      - ``test=reset_core`` (21 core resets with the FIFOs popping, full,
        and a credit in each cycle around the release)
+
+The push registers between the command staging FIFO and the queue SRAMs
+were added after run SO2 and reviewed in the same way, from the
+requirements, the changed sections and the change, with a cycle model of
+one quadrant queue (36 million cycles over 12 seeds with random resets), a
+full-block latency model and a k-induction proof of the slot count, none of
+them kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``slot_room`` was still a register loaded through a select that the
+       pop drives, so the path from ``slot_room`` through the pop back to
+       its own input crossed the strip twice; the pop also moved the
+       staging read pointer by the SRAMs
+     - high
+     - ``slot_room`` is decoded from the slot count and the pending push,
+       and the read pointer moves on a registered copy of the pop's
+       consume, so the pop drives only ``push`` at the SRAMs' end
+     - the worst paths of runs P7 and G4 (record of run R4)
+   * - P2
+     - The delayed push reads the words of a staging entry that the pop has
+       already freed
+     - none
+     - an entry freed at a pop can be opened again no earlier than three
+       cycles after the push reads it, through the parser's hold and the
+       pipeline to the staging buffer
+     - ``test=backpressure`` and ``test=workload`` (write data compared at
+       every port)
+   * - P3
+     - No spare edge is left: the latency without contention is exactly
+       the limit of 11 edges
+     - low
+     - the section Pipeline and latency counts all 11 edges
+     - the latency check of every run, ``test=latency``
+   * - P4
+     - Removing the reset of ``push`` changes nothing unless the core reset
+       lasts a single cycle, below its minimum of four
+     - low
+     - none: a reset of four cycles or more clears the push with the rest
+     - not covered; a mutant of that reset would survive every legal test

@@ -105,7 +105,9 @@ latency: the parse at edge 1 with its lane rotation and write-data tags, the
 tags on the quad bus at edge 2, capture into the quadrant's data staging
 buffer at edge 3, the check at edge 4, the group FIFO and the splitter with
 its tracking allocation at edge 5, the quadrant staging FIFO at edge 6 and
-the queue write at edge 7. The parser's framing state (the open packet, the
+the pop from it at edge 7, which frees the staging entry of its write data
+(the design writes the popped command into the queue SRAMs one edge later,
+which the model leaves out). The parser's framing state (the open packet, the
 hunt and the lane rotation) is read at the parse and written by the checker
 three edges later. The front hold is a register at the splitter.
 

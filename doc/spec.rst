@@ -540,16 +540,20 @@ parser reads the input register directly, so the buffer adds no edge.
    * - 6
      - block command in its quadrant's staging FIFO
    * - 7
-     - command and data written into the queue SRAMs
+     - block command popped into the queue's push registers by the SRAMs
    * - 8
-     - queue SRAMs read
+     - command and data written into the queue SRAMs
    * - 9
-     - port registers drive ``vs_qN_cmd`` and ``vs_qN_data``
+     - queue SRAMs read
    * - 10
+     - port registers drive ``vs_qN_cmd`` and ``vs_qN_data``
+   * - 11
      - vault switch samples the command
 
-The requirement is at most 11 edges. The plan uses 10, and the spare edge is
-kept for timing. A tracking read is counted the same way: the request is
+The requirement is at most 11 edges, and the design uses all 11. Edge 7
+carries the popped command from the staging FIFO by the splitter to the
+queue SRAMs at the core's lower edge, so that no path crosses that distance
+twice in one cycle (see "Command staging flow control"). A tracking read is counted the same way: the request is
 sampled at edge 0, the SRAM reads at edge 1, the port register loads at
 edge 2, and the response assembler samples at edge 3, against a requirement
 of 3.
@@ -736,26 +740,35 @@ one cycle.
   items that it sends in ``block_total`` and subtracts ``queue_freed``, a
   register in the queue that is set in the cycle after an item leaves the
   FIFO. The count therefore equals the queue's own item count plus the item
-  that left in the previous cycle: it never reads less than the FIFO holds,
-  and reads one item more for one cycle after each pop.
-- The splitter sends at most ``8 - queue_used - block_total`` items to a
-  quadrant, and at most four in a cycle.
+  that left in the previous cycle: it never reads less than the FIFO holds.
+- The splitter sends at most ``8 - queue_used - block_total + queue_freed``
+  items to a quadrant, and at most four in a cycle. Adding ``queue_freed``
+  back makes this the room that the FIFO's own count gives, exactly as if
+  the splitter read the queue's item count, while every term is a register
+  beside the splitter.
 - The FIFO pops its head when it holds an item and the head is a release or
-  the block queue has room. The room is a register, ``slot_room``, equal in
-  every cycle to a slot count below 64. The block queue computes from its own
-  registers whether room remains after a cycle with a push and after one
-  without, and the pop only selects between the two, so the pop reads
-  registers only and its path back to ``slot_room`` crosses once.
-- The FIFO, both counts, ``slot_room`` and ``queue_freed`` are reset by the
-  core reset in the same cycle, so no item or freed flag outlives a reset.
+  the block queue has room. A popped block command is loaded into the push
+  registers beside the SRAMs (``push`` and ``push_item``) and written into
+  the command SRAM, and with its write data into the data SRAMs, in the next
+  cycle. The staging count frees the entry at the pop, while the staging
+  read pointer, which selects the write data, moves one cycle later, after
+  the push has read the words. The words stay in place for several cycles
+  after the entry is freed, since the parser's hold and the pipeline up to
+  the staging buffer lie between.
+- The room, ``slot_room``, is decoded from the block queue's registers: the
+  slot count plus the pending push must be below 64. The pop thus reads
+  registers only. Its path to the push registers crosses once, and the path
+  from the slot count to the pop crosses once.
+- The FIFO, both counts, ``push`` and ``queue_freed`` are reset by the core
+  reset in the same cycle, so no item, push or freed flag outlives a
+  reset.
 
-The splitter's view of free room is one item short in each cycle after a
-pop. Without contention for a quadrant this adds no latency. With four lanes
-sending into one quadrant every cycle, an item can enter the FIFO one cycle
-later than with an exact count, while the FIFO still passes one item per
-cycle. Assertions in the RTL hold ``queue_used`` at eight or
-less, the item count at eight or less, and ``slot_room`` equal to a slot
-count below 64.
+Without contention for a quadrant the push registers add one edge of
+latency, which the 11-edge requirement allows (see "Pipeline and latency").
+The slot room counts the pending push, so a pop may wait one cycle when the
+block queue holds 63 commands and issues one in the cycle of the push.
+Assertions in the RTL hold ``queue_used`` at eight or less, the item count
+at eight or less, and the slot count plus the pending push at 64 or less.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~

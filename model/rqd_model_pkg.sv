@@ -32,6 +32,8 @@ package rqd_model_pkg;
   localparam int STAGING_ITEMS = 8;
   localparam int QUEUE_BLOCKS = 64;
   localparam int LATENCY_EDGES = 11;
+  // tail quad to the vault switch's sample of the first block, without contention
+  localparam int PIPELINE_EDGES = 11;
 
   typedef enum int {
     KIND_READ,
@@ -623,6 +625,8 @@ package rqd_model_pkg;
     // quadrant queues: the items are write flags, in order
     bit items[4][$];
     int staging_fill[4];
+    bit push[4];
+    bit push_write[4];
     bit slots[4][$];
     int cmd_credits[4];
     int data_credits[4];
@@ -665,6 +669,8 @@ package rqd_model_pkg;
         freed[q] = 0;
         items[q].delete();
         staging_fill[q] = 0;
+        push[q] = 0;
+        push_write[q] = 0;
         slots[q].delete();
         cmd_credits[q] = VAULT_CREDITS;
         data_credits[q] = VAULT_CREDITS;
@@ -747,11 +753,11 @@ package rqd_model_pkg;
             taken[q].push_back(p.write);
     endfunction
 
-    // splitter take of one cycle
+    // splitter take of one cycle, within the room of each FIFO's own count
     function void split(SplitGroup presented, ref bit taken[4][$], ref bit mode_taken);
       int limit[4];
       for (int q = 0; q < 4; q++) begin
-        limit[q] = COMMAND_FIFO_ITEMS - queue_used[q] - block_items[q].size();
+        limit[q] = COMMAND_FIFO_ITEMS - queue_used[q] - block_items[q].size() + int'(freed[q]);
         if (limit[q] > BLOCKS_PER_QUADRANT)
           limit[q] = BLOCKS_PER_QUADRANT;
       end
@@ -877,11 +883,14 @@ package rqd_model_pkg;
         else if (!write_issued && data_credit_in[q] && data_credits[q] != VAULT_CREDITS)
           data_credits[q]++;
 
+        // a popped command waits one edge in the push registers
         staging_fill[q] += opens[q];
+        if (push[q])
+          slots[q].push_back(push_write[q]);
+        push[q] = pop[q];
         if (pop[q]) begin
-          bit write = items[q].pop_front();
-          staging_fill[q] -= int'(write);
-          slots[q].push_back(write);
+          push_write[q] = items[q].pop_front();
+          staging_fill[q] -= int'(push_write[q]);
         end
         queue_used[q] += block_items[q].size() - int'(freed[q]);
         freed[q] = pop[q];
@@ -891,7 +900,7 @@ package rqd_model_pkg;
 
         if (staging_fill[q] > STAGING_ENTRIES)
           fault = $sformatf("quadrant %0d staging would hold %0d entries", q, staging_fill[q]);
-        if (slots[q].size() >= 64)
+        if (slots[q].size() + int'(push[q]) >= QUEUE_BLOCKS)
           fault = $sformatf("quadrant %0d block queue full, which the model leaves out", q);
       end
 

@@ -42,6 +42,7 @@ module rqd_quad_queue (
   logic [63:0]            word_store [16][4];
   logic [255:0]           staged_data;
   logic [1:0]             consume;
+  logic [1:0]             consumed;
 
   // command staging FIFO in four banks
   logic [3:0][1:0]        item_number;
@@ -62,10 +63,10 @@ module rqd_quad_queue (
   logic [6:0]             slot_count;
   logic [6:0]             slot_count_next;
   logic                   slot_room;
-  logic                   room_if_hold;
-  logic                   room_if_push;
   logic [63:0]            slot_is_write;
   logic                   queue_push;
+  logic                   push;
+  logic [49:0]            push_item;
   logic                   issue;
   logic                   issue_write;
   logic                   issued;
@@ -143,6 +144,16 @@ module rqd_quad_queue (
         consume = {1'b0, item_head[0]};
   end
 
+  // The read pointer moves a cycle after the pop, when the push has read the
+  // entry's words. The count frees the entry at the pop: its words stay in
+  // place for several cycles after that, since the parser's hold and the
+  // pipeline up to the staging buffer lie between.
+  always_ff @(posedge clk)
+    if (!core_reset_n)
+      consumed <= 2'd0;
+    else
+      consumed <= consume;
+
   // entry_last starts one below entry 0, where the first open lands
   always_ff @(posedge clk)
     if (!core_reset_n) begin
@@ -151,7 +162,7 @@ module rqd_quad_queue (
       entry_count <= '0;
     end else begin
       entry_last <= entry_last + {2'b00, open_total};
-      case (consume)
+      case (consumed)
         2'd1: entry_read <= {entry_read[14:0], entry_read[15]};
         2'd2: entry_read <= {entry_read[13:0], entry_read[15:14]};
         2'd3: entry_read <= {entry_read[12:0], entry_read[15:13]};
@@ -247,10 +258,11 @@ module rqd_quad_queue (
   end
 
   assign item_head = item_term[0] | item_term[1] | item_term[2] | item_term[3] | item_term[4] | item_term[5] | item_term[6] | item_term[7];
-  // The pop is decided beside the item store from registers alone: the
-  // head, the count, and slot_room, which the block queue registers from
-  // its next count. The item store sits by the splitter and the block queue
-  // by its SRAMs, so the pop crosses between them once a cycle, not twice.
+  // The item store sits by the splitter and the block queue by its SRAMs.
+  // The pop reads the head and the count beside it and slot_room, decoded
+  // from the block queue's registers. The popped item goes into the push
+  // registers by the SRAMs and is written a cycle later, so no path crosses
+  // between the two ends more than once in a cycle.
   assign item_pop = (item_count != 4'd0) & (item_head[50] | slot_room);
 
   always_ff @(posedge clk)
@@ -273,14 +285,26 @@ module rqd_quad_queue (
     else
       queue_freed <= item_pop;
 
-  // queue SRAMs, command and data share the write slot
+  // The push registers: a block command popped in cycle n is written into
+  // the queue SRAMs in cycle n + 1. The item register loads every cycle so
+  // that the pop drives nothing but the push flag on the SRAMs' side.
   assign queue_push = item_pop & ~item_head[50];
 
+  always_ff @(posedge clk)
+    if (!core_reset_n)
+      push <= 1'b0;
+    else
+      push <= queue_push;
+
+  always_ff @(posedge clk)
+    push_item <= item_head[49:0];
+
+  // queue SRAMs, command and data share the write slot
   rqd_sram_64x64 u_cmd_ram (
     .clk           (clk),
-    .write_enable  (queue_push),
+    .write_enable  (push),
     .write_address (slot_write),
-    .write_data    ({14'h0000, item_head[49:0]}),
+    .write_data    ({14'h0000, push_item}),
     .read_enable   (issue),
     .read_address  (slot_read),
     .read_data     (command_read)
@@ -289,7 +313,7 @@ module rqd_quad_queue (
   for (genvar i = 0; i < 4; i++) begin : g_word
     rqd_sram_64x64 u_data_ram (
       .clk           (clk),
-      .write_enable  (queue_push & item_head[0]),
+      .write_enable  (push & push_item[0]),
       .write_address (slot_write),
       .write_data    (staged_data[64*i+:64]),
       .read_enable   (issue_write),
@@ -299,8 +323,8 @@ module rqd_quad_queue (
   end
 
   always_ff @(posedge clk)
-    if (queue_push)
-      slot_is_write[slot_write] <= item_head[0];
+    if (push)
+      slot_is_write[slot_write] <= push_item[0];
 
   // issue when the vault switch has room
   assign issue = (slot_count != 7'd0) & (cmd_credits != 4'd0) & (~slot_is_write[slot_read] | (data_credits != 4'd0));
@@ -312,24 +336,15 @@ module rqd_quad_queue (
       slot_read <= '0;
       slot_count <= '0;
     end else begin
-      slot_write <= slot_write + 6'(queue_push);
+      slot_write <= slot_write + 6'(push);
       slot_read <= slot_read + 6'(issue);
       slot_count <= slot_count_next;
     end
 
-  assign slot_count_next = slot_count + 7'(queue_push) - 7'(issue);
+  assign slot_count_next = slot_count + 7'(push) - 7'(issue);
 
-  // Room for the next cycle's push, exact. Both outcomes come from the block
-  // queue's own registers and the push only picks one, so the pop's path to
-  // slot_room crosses back to the item store once.
-  assign room_if_hold = ~((slot_count == 7'd64) & ~issue);
-  assign room_if_push = ~((slot_count == 7'd63) & ~issue);
-
-  always_ff @(posedge clk)
-    if (!core_reset_n)
-      slot_room <= 1'b1;
-    else
-      slot_room <= queue_push ? room_if_push : room_if_hold;
+  // room for a pop: the slots in use and the push on its way leave one free
+  assign slot_room = ~((slot_count == 7'd64) | ((slot_count == 7'd63) & push));
 
   // credits
   always_ff @(posedge clk)
@@ -378,8 +393,7 @@ module rqd_quad_queue (
 
   assert property (@(posedge clk) disable iff (!core_reset_n) {3'b000, consume} <= entry_count);
   assert property (@(posedge clk) disable iff (!core_reset_n) block_total <= 3'd4);
-  assert property (@(posedge clk) disable iff (!core_reset_n) slot_room == (slot_count != 7'd64));
-  assert property (@(posedge clk) disable iff (!core_reset_n) slot_count <= 7'd64);
+  assert property (@(posedge clk) disable iff (!core_reset_n) slot_count + 7'(push) <= 7'd64);
   assert property (@(posedge clk) disable iff (!core_reset_n) item_count <= 4'd8);
   assert property (@(posedge clk) disable iff (!core_reset_n) entry_count + {3'b000, open_total} <= 5'd16);
 

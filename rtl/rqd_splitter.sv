@@ -346,9 +346,12 @@ module rqd_splitter (
     assert property (@(posedge clk) disable iff (!core_reset_n) queue_used[q] <= 4'(QUEUE_DEPTH));
   end
 
-  // room in each command staging FIFO, counting what waits in the block registers
+  // Room in each command staging FIFO, counting what waits in the block
+  // registers. The last cycle's pop, which the count takes in only at this
+  // edge, is given back here from the queue's register, so the room is the
+  // queue's own.
   for (genvar q = 0; q < 4; q++) begin : g_room
-    assign queue_room[q] = 4'(QUEUE_DEPTH) - queue_used[q] - {1'b0, block_total[q]};
+    assign queue_room[q] = 4'(QUEUE_DEPTH) - queue_used[q] - {1'b0, block_total[q]} + 4'(queue_freed[q]);
     assign limit[q] = (queue_room[q] > 4'd4) ? 3'd4 : queue_room[q][2:0];
   end
 

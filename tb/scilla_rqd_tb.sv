@@ -335,7 +335,7 @@ module scilla_rqd_tb;
   // Latency watch. The back end is busy in a cycle in which a stall, a credit
   // shortage or the splitter's grouping rules can delay a block. After that the
   // input buffer may hold quads, which delay every later tail, until a first
-  // block arrives ten edges after its tail or every token is back.
+  // block arrives eleven edges after its tail or every token is back.
   int latency_limit = LATENCY_EDGES;
   longint back_end_busy_edge = -1000;
   longint doubt_edge = -1000;
@@ -344,7 +344,10 @@ module scilla_rqd_tb;
   int bank_entries [4];
   int split_ring [4][16];
   int staging_model [4];
-  int freed_model [4];
+  int cmd_count [4];
+  int data_count [4];
+  bit cmd_credit_seen [4][4];
+  bit data_credit_seen [4][4];
   int issue_history [4][256];
   int latency_blocks;
   int latency_blocks_judged;
@@ -787,8 +790,12 @@ module scilla_rqd_tb;
     end
     latency_counts[(excess < 31) ? excess : 31]++;
     judged = r.watched && back_end_busy_edge < r.tail_edge - 12;
-    // a first block ten edges after its tail shows that its tail quad did not wait
-    if (latency <= longint'(LATENCY_EDGES - 1) && r.tail_edge > doubt_edge)
+    // The input buffer clears its doubt on a block at the pipeline's own
+    // latency, so a shorter one would hide waits and is an error too.
+    if (latency < longint'(PIPELINE_EDGES))
+      fail($sformatf("vs_q%0d: first block of %s %0d edges after its tail at edge %0d, the pipeline takes %0d", q,
+                     r.packet.describe(), latency, r.tail_edge, PIPELINE_EDGES));
+    if (latency == longint'(PIPELINE_EDGES) && r.tail_edge > doubt_edge)
       input_doubt = 0;
     if (!judged)
       return;
@@ -806,12 +813,23 @@ module scilla_rqd_tb;
     end
   endfunction
 
+  function automatic int credit_count(int count, bit issued, bit returned, string what);
+    if (issued && count == 0)
+      fail($sformatf("%s issued with no credit counted", what));
+    if (issued && !returned)
+      return count - 1;
+    if (!issued && returned && count != VAULT_CREDITS)
+      return count + 1;
+    return count;
+  endfunction
+
   // The back end is busy while anything but the port ahead of a block can hold
   // it. The staging FIFO is modelled on the pipeline's edges (split at 5, in the
-  // FIFO at 6, one item leaving per edge), with the splitter's count of items
-  // and the block registers' items against the eight places.
+  // FIFO at 6, one item leaving per edge), with its items and the block
+  // registers' items against the eight places.
   function automatic void watch_back_end();
     bit busy = 0;
+    bit stalled = 0;
     if (!core_ready || !vs_active || !link_active)
       back_end_busy_edge = cycle;
     if (model.error_state || expected_errors.size() > 0 || answer_seq.size() > 0 || lnk_retry_req || link_pause)
@@ -828,11 +846,18 @@ module scilla_rqd_tb;
       int popped = (staging_model[q] > 0) ? 1 : 0;
       staging_model[q] = staging_model[q] - popped + split_before;
       split_ring[q][(cycle + 15) % 16] = 0;
-      if (staging_model[q] + freed_model[q] + split_now >= STAGING_ITEMS - 4)
+      if (staging_model[q] + split_now >= STAGING_ITEMS - 4)
         busy = 1;
-      freed_model[q] = popped;
-      if (vs_cmd_held[q] >= VAULT_CREDITS || vs_data_held[q] >= VAULT_CREDITS)
-        busy = 1;
+      // The block's credit counts, kept two cycles behind. An issue in cycle c
+      // reaches the vault switch at edge c + 3, and a credit sampled at edge c
+      // is counted at edge c + 1. A port stalled for credits is marked busy in
+      // the cycle of the stall.
+      cmd_count[q] = credit_count(cmd_count[q], vs_cmd_valid[q], cmd_credit_seen[q][(cycle + 1) % 4],
+                                  $sformatf("vs_q%0d: a block", q));
+      data_count[q] = credit_count(data_count[q], vs_data_valid[q], data_credit_seen[q][(cycle + 1) % 4],
+                                   $sformatf("vs_q%0d: a write block", q));
+      if (cmd_count[q] == 0 || data_count[q] == 0)
+        stalled = 1;
       // a block queue that may still be full after a stall
       if (expected_blocks[q].size() >= 24)
         busy = 1;
@@ -844,9 +869,11 @@ module scilla_rqd_tb;
       if (writes + 2 >= 8)
         busy = 1;
     end
+    if (stalled)
+      mark_busy(cycle - 2);
     if (busy)
       mark_busy(cycle);
-    else if (link_tokens == BUFFER_QUADS)
+    else if (!stalled && link_tokens == BUFFER_QUADS)
       input_doubt = 0;
   endfunction
 
@@ -1242,7 +1269,8 @@ module scilla_rqd_tb;
     for (int q = 0; q < 4; q++) begin
       bank_entries[q] = 0;
       staging_model[q] = 0;
-      freed_model[q] = 0;
+      cmd_count[q] = VAULT_CREDITS;
+      data_count[q] = VAULT_CREDITS;
       for (int e = 0; e < 16; e++)
         split_ring[q][e] = 0;
     end
@@ -1330,8 +1358,11 @@ module scilla_rqd_tb;
           input_doubt = 0;
         end
       end
-      for (int q = 0; q < 4; q++)
+      for (int q = 0; q < 4; q++) begin
         issue_history[q][cycle % 256] = blocks_seen_quadrant[q];
+        cmd_credit_seen[q][cycle % 4] = vs_cmd_credit[q];
+        data_credit_seen[q][cycle % 4] = vs_data_credit[q];
+      end
       if (trace_on)
         trace.push_back({lnk_ack_seq, lnk_token, vs_cmd_valid, vs_data_valid, trk_cpl_valid, lnk_retry_req,
                          trk_rd_ready, trk_rd_data_valid});

@@ -246,7 +246,7 @@ begin
   return DATA_ENTRIES;
 end;
 
--- queue write, edge 7
+-- staging FIFO pop, edge 7 (the design writes the queue SRAMs at edge 8)
 
 procedure write_queue(var x: machine_t; q: quadrant_t);
 var c: command_t;
