@@ -10,6 +10,8 @@ set clock_cluster_size 12
 set clock_cluster_diameter 20
 set clock_slew_max 60
 set clock_slew_target 45
+set clock_slew_target_trunk 35
+set clock_driver_sizes {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # the tree builder sees each gate as a sink and the gate's own delay not at all, so gated groups that
 # arrive early get delay buffers ahead of the gate. Building through the gates instead balanced
 # them to 48 ps, but with 367 ps of insertion at SS, over the limit
@@ -41,6 +43,12 @@ set hold_margin 5
 set hold_passes 5
 set hold_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L}
 set repair_utilisation 70
+
+# repair at global route and in the ECO keeps a margin under the slew and capacitance limits: run
+# SO2's extracted routes read up to 21% more slew (388.6 ps against 320) than the last global
+# route's estimate allowed
+set slew_margin 15
+set cap_margin 10
 
 # global route: each layer's share of tracks held back. M2 carries the cells' pin access and M3 the
 # short hops above it, where run R1's detailed route left 20,712 and 3,188 end-of-line keep-outs

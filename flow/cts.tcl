@@ -140,8 +140,10 @@ proc net_arrival {net} {
 }
 
 # the tree builder's own estimate of slew falls short on nets with many leaf buffers, so a tree net
-# whose far loads see too slow an edge gets a copy of its driver, beside it, for its far half. No
-# sink moves to another level of the tree, and the gated branches and srams are balanced after it
+# whose far loads see too slow an edge gets a larger driver, or once at the largest a copy of its
+# driver, beside it, for its far half. No sink moves to another level of the tree, and the gated
+# branches and srams are balanced after it. Nets that drive buffers are held to a lower target,
+# since routed and extracted they read about 20 ps slower than the placement estimate (run SO2)
 proc repair_clock_slew {passes} {
   set block [ord::get_db_block]
   set made 0
@@ -155,14 +157,28 @@ proc repair_clock_slew {passes} {
       }
       set loads {}
       set worst 0
+      set target $::clock_slew_target
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           lassign [$iterm getAvgXY] ok x y
           lappend loads [list $iterm $x $y]
           set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set target $::clock_slew_target_trunk
+          }
         }
       }
-      if {$worst <= $::clock_slew_target || [llength $loads] < 2} {
+      if {$worst <= $target} {
+        continue
+      }
+      set inst [$driver getInst]
+      set size [lsearch $::clock_driver_sizes [[$inst getMaster] getName]]
+      if {$size >= 0 && $size < [llength $::clock_driver_sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_driver_sizes [expr {$size + 1}]]]
+        incr split
+        continue
+      }
+      if {[llength $loads] < 2} {
         continue
       }
       set xs [lmap load $loads {lindex $load 1}]
@@ -183,7 +199,6 @@ proc repair_clock_slew {passes} {
         set far_x $first_x
         set far_y $first_y
       }
-      set inst [$driver getInst]
       set index 0
       while {[$block findInst clock_copy_[incr index]] ne "NULL"} {}
       set copy [odb::dbInst_create $block [$inst getMaster] clock_copy_$index]
@@ -206,7 +221,7 @@ proc repair_clock_slew {passes} {
     if {$split} {
       detailed_placement
     }
-    puts "clock slew: pass $pass, $split nets split"
+    puts "clock slew: pass $pass, $split drivers sized up or split"
     incr made $split
     if {!$split} {
       break
@@ -219,44 +234,50 @@ repair_clock_slew 6
 
 set gate_delays 0
 # gated branches that arrive early get delay buffers ahead of their gate, one a pass, until each
-# group's mean arrival is within half a buffer of the free-running registers' mean
-for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-  estimate_parasitics -placement
-  set free {}
-  set gates {}
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gates $inst
+# group's mean arrival is within half a buffer of the mean of its own clock's free-running registers
+foreach clock {clk reg_clk} {
+  for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
+    estimate_parasitics -placement
+    set tree {}
+    foreach net [tree_nets $clock] {
+      dict set tree [$net getName] 1
     }
-  }
-  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {![[[$iterm getInst] getMaster] isBlock] && ($driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]])} {
-      lappend free [rise_arrival $pin]
-    }
-  }
-  set target [mean $free]
-  set added 0
-  foreach gate $gates {
-    set arrivals {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend arrivals [rise_arrival [pin_of $iterm]]
+    set free {}
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]] && [dict exists $tree [[[$inst findITerm CLK] getNet] getName]]} {
+        lappend gates $inst
       }
     }
-    if {![llength $arrivals] || [mean $arrivals] > $target - $clock_balance_step / 2.0} {
-      continue
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set driver [[$iterm getNet] getFirstOutput]
+      if {![[[$iterm getInst] getMaster] isBlock] && ($driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]])} {
+        lappend free [rise_arrival $pin]
+      }
     }
-    lassign [[$gate findITerm CLK] getAvgXY] ok x y
-    set index [incr gate_delays]
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [pin_of [$gate findITerm CLK]] \
-      -location [list [microns $x] [microns $y]] -buffer_name gate_delay_$index -net_name gate_delay_$index
-    incr added
-  }
-  puts [format "gate balance: pass %d, target %.1f ps, %d delay buffers" $pass $target $added]
-  if {!$added} {
-    break
+    set target [mean $free]
+    set added 0
+    foreach gate $gates {
+      set arrivals {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend arrivals [rise_arrival [pin_of $iterm]]
+        }
+      }
+      if {![llength $arrivals] || [mean $arrivals] > $target - $clock_balance_step / 2.0} {
+        continue
+      }
+      lassign [[$gate findITerm CLK] getAvgXY] ok x y
+      set index [incr gate_delays]
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [pin_of [$gate findITerm CLK]] \
+        -location [list [microns $x] [microns $y]] -buffer_name gate_delay_$index -net_name gate_delay_$index
+      incr added
+    }
+    puts [format "gate balance: %s pass %d, %d gates, target %.1f ps, %d delay buffers" $clock $pass [llength $gates] $target $added]
+    if {!$added} {
+      break
+    }
   }
 }
 

@@ -16,7 +16,8 @@ report_clock_sinks grt_first
 # stays as repaired after the tree and is left to the ECO: global route put 48 ps more insertion on
 # the tree than the placement estimate, where run SO1's extracted tree came within 2 ps of its own
 # placement estimate (343.3 against 341.4 ps)
-repair_design -max_wire_length $max_wire_length -max_utilization $repair_utilisation
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin \
+  -max_utilization $repair_utilisation
 repair_setup
 detailed_placement
 check_placement -verbose
