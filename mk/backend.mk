@@ -47,10 +47,13 @@ $(FLOW_DIR)/5_3_grt.odb: $(FLOW_DIR)/stamps/grt.sha
 	@cat $(REPORTS)/grt_first_summary.txt $(REPORTS)/grt_summary.txt $(REPORTS)/grt_clock.txt
 
 # a second round of repair on the route of the first
-$(FLOW_DIR)/stamps/grt_repair.sha: $(FLOW_DIR)/5_3_grt.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/global_route_repair.tcl FORCE
+$(FLOW_DIR)/stamps/grt_repair.sha: $(FLOW_DIR)/5_3_grt.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/hold_pads.tcl \
+	flow/global_route_repair.tcl FORCE
 	$(call checksum,NUM_THREADS=$(NUM_THREADS))
 
 $(FLOW_DIR)/5_3_2_grt.odb: $(FLOW_DIR)/stamps/grt_repair.sha
+	$(call run,hold_pads,5_3_pad.log,$(OPENROAD) flow/hold_pads.tcl)
+	@grep '^hold pads' $(LOGS)/5_3_pad.log
 	$(call run,grt_repair,5_3_2_grt.log,$(OPENROAD) flow/global_route_repair.tcl)
 	@grep -A12 'Final congestion report' $(REPORTS)/grt_repair.txt | tail -n 12
 	@cat $(REPORTS)/grt_repair_summary.txt $(REPORTS)/grt_repair_clock.txt
