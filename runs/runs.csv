@@ -21,3 +21,10 @@ G3,2026-12-25,b60883b,global route with one repair round,-82.9,-1887.7,-27.5 (FF
 G3b,2026-12-25,cd64edf,second repair round on the global route,-61.7,-694.1,-23.1 (FF),0,,23231,129475,g3_global_route.rst,711,4952
 R3,2026-12-25,a7af47c,detailed route (0 violations after 8 passes),,,,0,0,,,r3_detailed_route.rst,6325,47745
 SO2,2026-12-25,6829775,full sign-off on the route of R3 (no ECO),-82.6,-2324.3,-20.6 (FF),0 (G3),0 (routing and DRC deck),23304,131140,so2_signoff.rst,,
+E3,2026-12-25,work tree after bd17ace,ECO on the route of R3 (trial; stopped in the first pass of its route),-82.6 before,-2324.3 before,-20.6 (FF) before,,,,,e3_eco.rst,,
+S3,2026-12-25,5e6fa21,synthesis,,,,,,18468,113787,g4_global_route.rst,175,641
+P7,2026-12-25,5e6fa21,detailed placement,3.2,0.0,not judged,0,,21365,115981,g4_global_route.rst,583,2632
+C4a,2026-12-25,work tree after 5e6fa21,repair after the tree at 15 ps of hold margin (stopped by RSZ-0060 after 24892 hold buffers),,,-15.3 (FF),,,,,c4_clock_tree.rst,about 1500,
+C4,2026-12-25,736dcf6,clock tree and its repair,-0.7,-0.7,-14.8 (FF),,,23816,138012,c4_clock_tree.rst,924,2920
+G4a,2026-12-25,736dcf6,second global-route round with the delay cells in the same session (stopped by EST-0104),,,,,,,,g4_global_route.rst,,
+G4,2026-12-25,d054ad9,global route with two repair rounds and the endpoint delay cells,-19.8,-151.6,-16.8 (FF; global-route estimate),0,,24064,140263,g4_global_route.rst,2190,5062

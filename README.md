@@ -112,7 +112,8 @@ The runs are recorded in [runs/](runs/) with excerpts in
 
 Tools: Verilator 5, Yosys with `read_slang`, OpenROAD, Icarus Verilog,
 KLayout's Python module and ImageMagick (hand-off and picture), SBY with
-Z3 (`make prove-checker`), rumur (for `make model` only), and the `signoff` command, which is the
+Z3 (`make prove-checker`), rumur (for `make model` only), jemalloc (the
+`libjemalloc2` package, under which detailed routing and the ECO run), and the `signoff` command, which is the
 project's sign-off and is needed for every check beyond the testbench. The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
