@@ -12,11 +12,12 @@ The port protocols are specified in *Scilla-RQD interface*, and the
 function, clocks and resets in *Scilla-RQD specification*. These notes give
 what the die and the neighbours must provide and what the hand-off views
 contain. Every figure that comes from the layout names its run. The final
-database is the route of run R3, finished without the ECO stage and signed
-off as run SO2 at commit 6829775. Each topic keeps its layout figures in a
-table of its own, so that a later run replaces rows, and a row that the
-views of run SO2 do not cover still names run SO1 (commit 8aa1edf). The
-block is not signed off, and its misses are listed under `Open items`_.
+database is the route of run R4 (RTL of commit 5e6fa21), finished without
+the ECO stage and signed off as run SO3 at commit d054ad9. Each topic keeps
+its layout figures in a table of its own, so that a later run replaces rows.
+A row that the views of run SO3 do not cover names the run that gave it
+(SO2 with the route of run R3, or SO1 at commit 8aa1edf). The block is not
+signed off, and its misses are listed under `Open items`_.
 
 Outline
 -------
@@ -32,14 +33,14 @@ facing the link layer. Coordinates count from the die's lower left corner.
      - Run
    * - Die (the abstract's outline)
      - 458.244 x 117.720 um, 53,944 um2
-     - SO2
+     - SO3
    * - Core
      - 453.924 x 113.400 um, 2.16 um inside every die edge; rows of 0.27 um
        and sites of 0.054 um
      - fixed at RTL freeze
    * - Signal layers
      - M1 to M7, all obstructed over the whole outline
-     - SO2
+     - SO3
 
 Pins
 ----
@@ -62,26 +63,26 @@ edges and south to north on the east and west edges.
    * - ``lnk_flit[127:0]``, then ``lnk_marker[0]``
      - 2.556, 102.732
      - 0.772
-     - SO2
+     - SO3
    * - ``lnk_flit[255:128]``, then ``lnk_marker[1]``
      - 103.548, 203.724
      - 0.772
-     - SO2
+     - SO3
    * - ``lnk_flit[383:256]``, then ``lnk_marker[2]``, split around the
        controls (a gap from 224.556 to 233.676)
      - 204.492, 304.720
      - 0.772
-     - SO2
+     - SO3
    * - controls: ``rst_n``, ``lnk_valid``, ``lnk_token``,
        ``lnk_retry_req``, ``lnk_retry_seq[5:0]``, ``clk`` (at 229.136, on
        M7), ``lnk_retry_seq[7:6]``, ``lnk_ack_seq[7:0]``
      - 225.132, 233.104
      - about 0.4
-     - SO2
+     - SO3
    * - ``lnk_flit[511:384]``, then ``lnk_marker[3]``
      - 305.484, 405.708
      - 0.772
-     - SO2
+     - SO3
 
 .. list-table:: South edge, vault switch, positions in x
    :header-rows: 1
@@ -94,8 +95,8 @@ edges and south to north on the east and west edges.
        ``vs_qN_data[255:0]``, ``vs_qN_data_credit``, ``vs_qN_data_valid``
      - N = 0: 2.316, 102.992; N = 1: 103.308, 203.984; N = 2: 204.300,
        304.976; N = 3: 305.244, 405.904
-     - 0.308
-     - SO2
+     - 0.308 (``vs_q1_cmd`` 0.316)
+     - SO3
 
 .. list-table:: East edge, tracking read port and register port, positions in y
    :header-rows: 1
@@ -109,13 +110,13 @@ edges and south to north on the east and west edges.
        ``trk_rd_release``, ``trk_rd_valid``
      - 2.316, 90.828
      - 0.29 to 0.32
-     - SO2
+     - SO3
    * - ``reg_ack``, ``reg_addr``, ``reg_clk`` (at 96.012, on M4),
        ``reg_rdata``, ``reg_req``, ``reg_rst_n``, ``reg_wdata``,
        ``reg_write``
      - 91.088, 115.408
      - 0.29 to 0.32
-     - SO2
+     - SO3
 
 .. list-table:: West edge, test, positions in y
    :header-rows: 1
@@ -127,12 +128,12 @@ edges and south to north on the east and west edges.
    * - ``test_mode`` (M4), ``scan_en`` (M6)
      - 3.756, 6.864
      -
-     - SO2
+     - SO3
    * - ``scan_in[i]`` on M4 and ``scan_out[i]`` on M6 beside it, for i = 0
        to 16
      - 10.044, 114.000
-     - 6.29 from chain to chain
-     - SO2
+     - 6.27 to 6.29 from chain to chain
+     - SO3
 
 Keep-outs and power grid
 ------------------------
@@ -170,13 +171,13 @@ its own share of that grid, and its supply pins are its M9 straps.
        4.96 + 21.6k and x = 2.888 to 446.232, VDD from y = 5.36 + 21.6k to
        6.96 + 21.6k and x = 3.544 to 446.888, k = 0 to 5
      - 1.6 at 21.6 per net
-     - SO2
+     - SO3
    * - M9
      - vertical straps, the supply pins: VSS from x = 3.36 + 21.6k to
        4.96 + 21.6k, VDD from 5.36 + 21.6k to 6.96 + 21.6k, k = 0 to 20,
        each from y = 2.151 to 115.569
      - 1.6 at 21.6 per net
-     - SO2
+     - SO3
 
 The die's M9 straps join the block on its pins. The block's M8 straps are not
 in the abstract, so any M8 strap of the die that crosses the outline must lie
@@ -201,7 +202,7 @@ starts the flow. Each openroad session reads one corner.
    * - GDS
      - ``scilla_rqd.gds``
      - the final stage's GDS with fill, streamed by KLayout from the final
-       DEF; in run SO2 the same file (by SHA-256) as the final GDS that the
+       DEF; in run SO3 the same file (by SHA-256) as the final GDS that the
        sign-off configuration names
      -
    * - Abstract LEF
@@ -254,7 +255,7 @@ has ``make handoff-scan-test``):
   block's flat timing at the same corner (section `Timing models`_).
 * ``scilla_rqd_pins.txt`` reads the abstract and the GDS in KLayout and
   checks the outline and every pin's layer, shape, place and label against
-  the final database. In run SO2 all 2,303 pin shapes of the 2,263 ports
+  the final database. In run SO3 all 2,303 pin shapes of the 2,263 ports
   match in both views.
 
 Timing models
@@ -300,7 +301,7 @@ Every port meets its budget on every model. The table gives each group's
 worst slack on the model and in the block's flat timing with the derates and
 drivers as signed off, at the setup corner and for hold at the fast corner.
 At every corner the model agrees with flat timing taken without derates and
-drivers to within 0.1 ps at the inputs and 11.8 ps at the outputs (run SO2),
+drivers to within 0.1 ps at the inputs and 11.6 ps at the outputs (run SO3),
 and the check allows 15 ps. The difference to the signed-off flat timing is
 what the model leaves out, and the die must cover it with its own derates.
 
@@ -312,45 +313,45 @@ what the model leaves out, and the die must cover it with its own derates.
      - Hold at FF, model / signed off (ps)
      - Run
    * - ``lnk_*`` inputs
-     - 366.9 / 323.6
-     - 15.8 / -5.2
-     - SO2
+     - 364.1 / 317.4
+     - 28.8 / 9.4
+     - SO3
    * - ``lnk_*`` outputs
-     - 291.4 / 270.7
-     - no model arc / 35.6
-     - SO2
+     - 275.0 / 264.6
+     - no model arc / 36.7
+     - SO3
    * - ``vs_*`` inputs
-     - 320.2 / 255.6
-     - 26.3 / 5.3
-     - SO2
+     - 304.8 / 244.6
+     - 30.9 / 9.6
+     - SO3
    * - ``vs_*`` outputs
-     - 255.5 / 247.1
-     - no model arc / 31.8
-     - SO2
+     - 286.7 / 269.5
+     - no model arc / 32.2
+     - SO3
    * - ``trk_*`` inputs
-     - 267.0 / 222.3
-     - 18.2 / -3.8
-     - SO2
+     - 274.4 / 227.8
+     - 25.7 / 4.7
+     - SO3
    * - ``trk_*`` outputs
-     - 222.6 / 219.4
-     - no model arc / 29.5
-     - SO2
+     - 238.6 / 235.6
+     - no model arc / 41.1
+     - SO3
    * - ``reg_*`` inputs
-     - 5,827.3 / 5,802.1
-     - 13.2 / 3.6
-     - SO2
+     - 5,840.9 / 5,811.8
+     - 15.0 / 12.2
+     - SO3
    * - ``reg_*`` outputs
-     - 5,836.7 / 5,839.2
-     - no model arc / 7.0
-     - SO2
+     - 5,814.6 / 5,811.9
+     - no model arc / 43.4
+     - SO3
    * - ``scan_in``
-     - 309.7 / 267.3
-     - 16.5 / -7.0
-     - SO2
+     - 297.5 / 251.6
+     - 29.4 / 6.6
+     - SO3
    * - ``scan_out``
-     - 294.4 / 298.0
-     - no model arc / 44.1
-     - SO2
+     - 293.6 / 296.9
+     - no model arc / 46.2
+     - SO3
 
 The models carry only the latest clock-to-output of each output, so hold at
 a neighbour's inputs must be taken from the flat figures above, or from
@@ -368,7 +369,7 @@ from. Arrivals are the midpoint of early and late with the block's derates
 and drivers, as the clock report measures them, and func and shift read the
 same.
 
-.. list-table:: ``clk``, all 33,317 sinks
+.. list-table:: ``clk``, all 33,525 sinks
    :header-rows: 1
 
    * - Corner
@@ -377,20 +378,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 298.4
-     - 273.8, 326.3
-     - 52.5
-     - SO2
+     - 303.7
+     - 273.6, 343.1
+     - 69.4
+     - SO3
    * - TT
-     - 238.5
-     - 221.3, 264.5
-     - 43.2
-     - SO2
+     - 241.7
+     - 219.7, 275.3
+     - 55.5
+     - SO3
    * - FF
-     - 208.2
-     - 191.9, 234.0
-     - 42.1
-     - SO2
+     - 209.9
+     - 193.3, 240.4
+     - 47.2
+     - SO3
 
 .. list-table:: ``clk`` at SS by sink class
    :header-rows: 1
@@ -402,23 +403,23 @@ same.
      - Skew (ps)
      - Run
    * - registers on the free tree
-     - 6,658
-     - 295.9
-     - 284.1, 324.5
-     - 40.4
-     - SO2
+     - 6,866
+     - 297.2
+     - 273.6, 322.7
+     - 49.0
+     - SO3
    * - gated registers
      - 26,611
-     - 299.0
-     - 280.5, 326.3
-     - 45.9
-     - SO2
+     - 305.4
+     - 287.6, 343.1
+     - 55.5
+     - SO3
    * - SRAM clock pins (estimate)
      - 48
-     - 287.0
-     - 273.8, 316.0
-     - 42.2
-     - SO2
+     - 291.1
+     - 278.1, 320.3
+     - 42.3
+     - SO3
 
 .. list-table:: ``reg_clk``, all 85 sinks
    :header-rows: 1
@@ -429,20 +430,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 147.8
-     - 81.9, 156.4
-     - 74.5
-     - SO2
+     - 96.9
+     - 87.1, 99.1
+     - 12.1
+     - SO3
    * - TT
-     - 110.6
-     - 61.5, 117.1
-     - 55.6
-     - SO2
+     - 72.7
+     - 65.3, 74.4
+     - 9.1
+     - SO3
    * - FF
-     - 91.1
-     - 51.5, 96.6
-     - 45.1
-     - SO2
+     - 60.7
+     - 54.6, 62.1
+     - 7.5
+     - SO3
 
 .. list-table:: ``reg_clk`` at SS by sink class
    :header-rows: 1
@@ -455,26 +456,25 @@ same.
      - Run
    * - registers on the free tree
      - 6
-     - 82.2
-     - 81.9, 82.4
-     - 0.4
-     - SO2
+     - 87.1
+     - 87.1, 87.2
+     - 0.1
+     - SO3
    * - gated registers
      - 79
-     - 152.8
-     - 150.8, 156.4
-     - 5.6
-     - SO2
+     - 97.6
+     - 92.2, 99.1
+     - 6.9
+     - SO3
 
-The gated registers of ``reg_clk`` arrive about 70 ps after its free-running
-ones (run SO2), because the gate balance gave the ``reg_clk`` gates the delay buffers
-meant for the ``clk`` tree. The skew still meets its limit, but the hold
-misses on the ``reg_clk`` chain come from it (see `Open items`_).
+The gate balance works for each clock on its own, so the ``reg_clk`` gates
+carry none of the delay buffers of the ``clk`` tree, and the gated registers
+of ``reg_clk`` arrive about 10 ps after its free-running ones (run SO3).
 
 The clock report gives every class at every corner and mode. The limits are
 80 ps of skew over all sinks of a clock, 350 ps of insertion at every sink
 and 60 ps of slew at every tree pin. The models' insertion arcs are taken
-without the derates and drivers (``clk`` 258.9 to 350.7 ps at SS, run SO2).
+without the derates and drivers (``clk`` 252.7 to 358.5 ps at SS, run SO3).
 
 Resets
 ------
@@ -616,8 +616,8 @@ Scan
 ----
 
 The 17 chains never mix clocks. Every register is on a chain except the two
-stages of each of the five synchronizers (10 flops), which leaves 33,344
-scan cells in run SO2. Every stage is the kit's ``SDFHx1``, whose only output
+stages of each of the five synchronizers (10 flops), which leaves 33,552
+scan cells in run SO3. Every stage is the kit's ``SDFHx1``, whose only output
 is inverted, so ``scan_out`` shows the complement of what entered
 ``scan_in`` when the chain's length is odd. The order of every chain is in
 the scan description.
@@ -633,13 +633,13 @@ the scan description.
    * - 0 to 15
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 2,078 (chain 0) or 2,079
-     - SO2
+     - 2,091 (chain 0) or 2,092
+     - SO3
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 81
-     - SO2
+     - SO3
 
 .. list-table:: Protocol
    :header-rows: 1
@@ -673,7 +673,9 @@ Power comes from the testbench's sustained-workload run (``test=workload``,
 11.6 us with a flit-quad accepted every cycle), whose activity annotates
 every pin in sign-off. That run has no cell delays, so glitch power is left
 out. The drop is static, with ideal supplies at the 21 M9 pin shapes of each
-rail, and the die grid's drop up to those pins adds to it.
+rail, and the die grid's drop up to those pins adds to it. Run SO3 had not
+reported its power and drop when these notes were updated, so the table
+gives the figures of run SO2 (route of run R3, RTL of commit 4c52009).
 
 .. list-table::
    :header-rows: 1
@@ -720,68 +722,66 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Setup at SS, func. A queue's pop loop (quadrant 1) crosses about
-       230 um twice, because the placer puts the pop gate by the SRAMs and
-       the item store and item count by the splitter. The fix is in the RTL
-       (a pop for each end, or a push that reaches the SRAMs a cycle later)
-       and needs a run from synthesis.
-     - -82.6 ps, 117 of 106,913 endpoints (-2.324 ns in all)
-     - SO2
-   * - Hold at FF, func and shift. Scan stages between gated word registers
-       of the staging buffers, which the hold repair after the tree left, and
-       the ``reg_clk`` chain, whose gated registers received delay buffers
-       meant for the ``clk`` tree.
-     - -20.6 ps, 649 of 70,977 endpoints (-2.854 ns in all)
-     - SO2
-   * - Hold at FF at the ports, in flat timing as signed off. Inputs of the
-       link layer, the tracking read port and the scan chains.
-     - -7.0 ps at ``scan_in[10]``, -5.2 ps at ``lnk_flit[0]``, -3.8 ps at
-       ``trk_rd_index[12]``
-     - SO2
-   * - Hold at TT and SS, func and shift
-     - -19.2 ps (86 endpoints), -12.9 ps (1, ``reg_ack`` to the scan input
-       of ``reg_rdata[9]``)
-     - SO2
-   * - Clock-tree slew, clock report, func and shift. The nets above the
-       leaf buffers are slower after global route and extraction than the
-       placement estimate on which the tree was built.
-     - 82.1 ps against 60 ps at SS (27 tree pins), 78.5 ps at TT (22),
-       79.1 ps at FF (22)
-     - SO2
-   * - Data slew at SS and TT, func and shift. Long nets that the last
-       reroute of global route left over the limit.
-     - 388.6 ps against 320 ps at SS (68 pins), 335.6 ps at TT (1 pin), none
-       at FF
-     - SO2
-   * - The ECO stage, which adds repeaters and repairs hold on the extracted
-       routes, was not run, so the final database is the route of run R3
-     -
-     - R3, SO2
-   * - The router's peak memory is over its limit of 40 GB, and the cause
-       was not found
-     - 47.7 GB on 8 threads
-     - R3
+   * - Setup at SS, func. The ``scan_en`` paths to the SE pins of the
+       staging buffers' word gates under the one-cycle max delay of
+       ``scan_en``, the parser's packet state from ``showing_head``, and
+       ``pkt_header`` into the enable of the splitter's head gate. The ECO's
+       setup repair met all of them on its estimate, but its route was not
+       run.
+     - -20.3 ps, 50 of 107,299 endpoints (-0.508 ns in all)
+     - SO3, E4
+   * - Hold at FF and TT, func and shift. The write ports of the queue SRAMs
+       (``push_item`` into the command SRAM, staging words into the data
+       SRAMs) and scan stages between staging words. These paths met hold on
+       the placement estimate but not on the extracted routes. The ECO put
+       497 hold buffers on them on its estimate, but its route was not run.
+       Hold at SS is met (+13.5 ps).
+     - -21.1 ps at FF, 253 of 71,274 endpoints (-1.643 ns in all); -3.9 ps
+       at TT, 23 endpoints (-0.033 ns in all)
+     - SO3, E4
+   * - Clock-tree slew, clock report, func and shift. Extraction reads the
+       nets above the leaf buffers slower than the placement estimate, on
+       which they were held to 35 ps.
+     - 70.8 ps against 60 ps at SS (9 tree pins), 69.2 ps at TT (7),
+       69.9 ps at FF (5)
+     - SO3
+   * - Data slew at every corner, func and shift. Nets that the last reroute
+       of global route left over the limit, among them the ``scan_en``
+       distribution to the word gates of quadrant 3.
+     - 379.9 ps against 320 ps at SS (81 pins), 344.7 ps at TT (43),
+       341.8 ps at FF (69)
+     - SO3
+   * - Placed utilisation. The push registers of the four queues and the
+       registered consume added 212 flops to the frozen outline.
+     - 53.05% against 52% +/- 1
+     - P7, SO3
+   * - The ECO stage's route was not run, so the final database is the route
+       of run R4 and carries none of the ECO's repair
+     - 519 cells new, resized or moved on the ECO's estimate
+     - E4, SO3
+   * - The router's peak memory is over its limit of 40 GB. The peak is the
+       working set of the largest batch of workers, and another allocator
+       did not lower it.
+     - 46.1 GB on 8 threads
+     - R4
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
-     - up to 64.5 ps at the inputs and 20.8 ps at the outputs, at SS
-     - SO2
+     - up to 60.2 ps at the inputs and 17.2 ps at the outputs, at SS
+     - SO3
    * - The models give only the latest clock-to-output, and ``VDD`` and
        ``VSS`` as inputs without arcs
      -
-     - SO2
+     - SO3
    * - No capture mode is signed off: the timing modes are func
        (``scan_en`` and ``test_mode`` low) and shift (both high)
      -
      -
-   * - Throughput. On 12 of the seeds 1 to 20 of ``test=workload`` not
-       every quad is accepted, because the splitter's count is one item
-       short after every pop.
-     - 99.94 to 99.99% of quads, against 100% in the workload run
-     - SO2
-   * - ``test=regs`` fails on seed 5 ("mode read against port write:
-       outcome changed 3 times over the sweep")
-     -
-     - RTL of commit 4c52009
+   * - Throughput. On 4 of the seeds 1 to 20 of ``test=workload`` (6, 8, 13
+       and 18) not every quad is accepted, because the parser's group hold
+       stops the tokens after a burst of blocks into one quadrant fills its
+       command staging FIFO.
+     - 99.98 to 99.99% of quads, against 100% in the workload run
+     - SO3
    * - The release run (``make signoff`` from a clean checkout) was not run
      -
      -

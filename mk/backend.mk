@@ -12,15 +12,12 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
 
-# The detailed router holds each batch of its workers until the batch ends, and its memory climbs by
-# about 100 MB a second through a batch. The C library keeps the freed pages in its per-thread
-# arenas, so the process held the highest batch to the end (47.7 GB on 8 threads, run R3). jemalloc
-# gives them back: the same route read 33 GB at its highest. At 12 threads the router passed 47 GB
-# and was stopped by the kernel, so it runs on 8
+# The detailed router holds each batch of its workers until the batch ends, so its peak is the
+# working set of the largest batch (46.1 GB on 8 threads in run R4), which follows the die's area and
+# not the thread count. Running it under jemalloc in place of the C library's allocator (run R4) did
+# not lower it. At 12 threads the router passed 47 GB and was stopped by the kernel, so it runs on 8
 ROUTE_THREADS ?= 8
-ROUTE_ALLOCATOR := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 /lib/x86_64-linux-gnu/libjemalloc.so.2))
-ROUTER = $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR),$(error libjemalloc.so.2 not found: install libjemalloc2)) \
-	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
 # clock tree: gates split, tree built, srams hung on the register tree
 $(FLOW_DIR)/stamps/cts.sha: $(FLOW_DIR)/4_place.odb $(BACKEND_COMMON) flow/cts.tcl FORCE
@@ -60,7 +57,7 @@ $(FLOW_DIR)/5_3_2_grt.odb: $(FLOW_DIR)/stamps/grt_repair.sha
 
 # detailed route
 $(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/5_3_2_grt.odb $(FRONT_COMMON) flow/backend_settings.tcl flow/detail_route.tcl flow/net_names.tcl FORCE
-	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ALLOCATOR=jemalloc)
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
 	$(call run,route,5_4_route.log,$(ROUTER) flow/detail_route.tcl)
@@ -68,7 +65,7 @@ $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
 
 # ECO: what the extracted routes leave of setup, hold and slew, mended and routed again
 $(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl FORCE
-	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_ALLOCATOR=jemalloc)
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	$(call run,extract_route,5_4_extract.log,EXTRACT_DB=$(FLOW_DIR)/5_4_route.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_route.spef $(ROUTER) flow/extract.tcl)

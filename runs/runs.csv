@@ -28,3 +28,6 @@ C4a,2026-12-25,work tree after 5e6fa21,repair after the tree at 15 ps of hold ma
 C4,2026-12-25,736dcf6,clock tree and its repair,-0.7,-0.7,-14.8 (FF),,,23816,138012,c4_clock_tree.rst,924,2920
 G4a,2026-12-25,736dcf6,second global-route round with the delay cells in the same session (stopped by EST-0104),,,,,,,,g4_global_route.rst,,
 G4,2026-12-25,d054ad9,global route with two repair rounds and the endpoint delay cells,-19.8,-151.6,-16.8 (FF; global-route estimate),0,,24064,140263,g4_global_route.rst,2190,5062
+R4,2026-12-25,d054ad9,detailed route (0 violations after 10 passes),,,,0,0,,,r4_detailed_route.rst,6800,46137
+E4,2026-12-25,d054ad9,ECO repair on the route of R4 (its route stopped by a memory guard beside SO3),-20.3 before,-507.9 before,-21.1 (FF) before,,,,,e4_eco.rst,,
+SO3,2026-12-25,d054ad9,full sign-off on the route of R4 (no ECO),-20.3,-507.9,-21.1 (FF),0 (G4),0 (routing and DRC deck),24064,140263,so3_signoff.rst,,
