@@ -180,7 +180,7 @@ them kept in the repository.
      - ``slot_room`` is decoded from the slot count and the pending push,
        and the read pointer moves on a registered copy of the pop's
        consume, so the pop drives only ``push`` at the SRAMs' end
-     - the worst paths of runs P7 and G4 (record of run R4)
+     - the worst paths of runs P7, G4 and SO3 (records G4 and SO3)
    * - P2
      - The delayed push reads the words of a staging entry that the pop has
        already freed
