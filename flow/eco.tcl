@@ -1,5 +1,12 @@
 source flow/backend_common.tcl
 source flow/repair_setup.tcl
+
+# the ECO's own settings, kept here so that a change to them reruns only this stage: slew target of
+# tree nets in ps, slew margin of the repair in percent, setup and hold margins in ps
+set eco_clock_slew_target 55
+set eco_slew_margin 5
+set eco_setup_margin 3
+set eco_hold_margin 3
 open_corners $flow_dir/5_4_route.odb
 set block [ord::get_db_block]
 foreach corner {slow fast} {
@@ -16,11 +23,63 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# on extracted parasitics the repair keeps no margin, so that it touches only what fails: run E3
-# on the route of R3 changed 3,702 cells with 5 ps of hold margin and rerouted 12,103 nets
-repair_design -max_wire_length $max_wire_length -max_utilization $repair_utilisation
+# tree nets that extraction reads over the slew target: SO3 read 70.8 ps at SS on a trunk net that
+# a BUFx24 drives over 75 um, and up to 65.3 ps on leaf nets of BUFx12 with 12 registers, where
+# the placement estimate had held them to 45 (leaves) and 35 ps (trunks). A leaf net's driver is
+# sized up one step; a trunk net's driver is sized up where it can be, and moved halfway towards
+# its loads, so that its own wire is shortened and its input wire lengthened by as much. No cell
+# joins the tree, and make clock-report measures skew and insertion on the result
+proc mend_clock_slew {} {
+  set mended 0
+  foreach net [tree_nets {clk reg_clk}] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set worst 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $iterm $x $y]
+        set worst [expr {max($worst, [get_property [pin_of $iterm] slew_max])}]
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set trunk 0
+        }
+      }
+    }
+    if {$worst <= $::eco_clock_slew_target} {
+      continue
+    }
+    set inst [$driver getInst]
+    set from [[$inst getMaster] getName]
+    set size [lsearch $::clock_driver_sizes $from]
+    if {$size >= 0 && $size < [llength $::clock_driver_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_driver_sizes [expr {$size + 1}]]]
+    }
+    set moved ""
+    if {$trunk} {
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      lassign [centre $loads] load_x load_y
+      place_at $inst [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
+      set moved [format ", moved %.1f um" [microns [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]]]
+    }
+    puts [format "eco: clock net %s, %.1f ps, %s now %s%s" [$net getName] $worst $from [[$inst getMaster] getName] $moved]
+    incr mended
+  }
+  puts "eco: $mended clock nets mended"
+}
+mend_clock_slew
+
+# on extracted parasitics the repair keeps small margins, so that it touches little more than what
+# fails: run E3 on the route of R3 changed 3,702 cells with 5 ps of hold margin and rerouted 12,103
+# nets, and run E4 on the route of R4 with no margins left hold at +0.8 ps and setup at +1.4 ps on
+# its estimate, which the new routes of the changed nets can take back
+repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -max_utilization $repair_utilisation
+set setup_margin $eco_setup_margin
 repair_setup
-set hold_margin 1
+set hold_margin $eco_hold_margin
 repair_hold
 
 # only new and resized cells move: the rest are locked through legalisation
@@ -95,38 +154,6 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 puts "eco: [dict size $neighbours] abutting cells, [dict size $touched] nets routed again"
 
-# a pin that still has no access point stops the router (DRT-1231): its net loses its wires as well,
-# and the route is tried again
-set route_attempts 4
-for {set attempt 1} {[llength $changed] && $attempt <= $route_attempts} {incr attempt} {
-  set route_log $reports/eco_route_$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/eco_drc.rpt \
-      -droute_end_iter $route_end_iteration \
-      -verbose 1
-  } message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set handle [open $route_log]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-  close $handle
-  if {![llength $pins] || $attempt == $route_attempts} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {line pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: attempt $attempt, [$net getName] routed again for $pin"
-  }
-}
-check_antennas -report_file $reports/eco_antennas.txt
-write_stage $flow_dir/5_5_eco.odb
+# the edits and their global routes are written for the route, which runs in sessions of its own
+# (flow/eco_route.tcl)
+write_stage $flow_dir/5_5_eco_grt.odb

@@ -64,13 +64,29 @@ $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
 	@grep -E 'Number of violations|Total wire length' $(LOGS)/5_4_route.log | tail -n 2
 
 # ECO: what the extracted routes leave of setup, hold and slew, mended and routed again
-$(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl FORCE
-	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS))
+$(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
+		flow/eco_route.tcl FORCE
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
 
+# the route of the edits runs in sessions of their own: one that meets a pin without an access point
+# names it in 5_5_eco_pins.txt and ends with exit code 3, and the next strips that pin's net too
+ECO_ROUTE_ATTEMPTS ?= 5
 $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 	$(call run,extract_route,5_4_extract.log,EXTRACT_DB=$(FLOW_DIR)/5_4_route.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_route.spef $(ROUTER) flow/extract.tcl)
 	$(call run,eco,5_5_eco.log,$(ROUTER) flow/eco.tcl)
 	@grep '^eco:' $(LOGS)/5_5_eco.log
+	@rm -f $(FLOW_DIR)/5_5_eco_pins.txt
+	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(LOGS)/5_5_eco_route_$$attempt.log; \
+	  echo "eco route, attempt $$attempt: $(ROUTER) flow/eco_route.tcl"; \
+	  start=$$(date +%s); \
+	  code=0; /usr/bin/time -f %M -o $$log.peak $(ROUTER) flow/eco_route.tcl >$$log 2>&1 || code=$$?; \
+	  echo "$$(date -u +%FT%TZ) eco_route_$$attempt $$(( $$(date +%s) - start )) s $$(( $$(tail -n 1 $$log.peak) / 1024 )) MB" >>$(REPORTS)/runtime.txt; \
+	  grep '^eco route:' $$log || true; \
+	  if [ $$code -eq 0 ]; then grep -E 'Number of violations' $$log | tail -n 1; exit 0; fi; \
+	  if [ $$code -ne 3 ]; then tail -n 30 $$log; exit 1; fi; \
+	done; \
+	echo "eco route: pins without access points after $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1
 
 # fill, hand-off views and final timing, from the ECO's database
 FINISH_FROM ?= 5_5_eco

@@ -30,9 +30,10 @@ proc survey {path} {
       incr slvt
     }
 
-    # repair_timing -hold names every buffer it inserts hold<N>, in each stage that repairs hold.
-    # Setup repair also places the kit's HB1 delay cells (as rebuffer<N>), so the master can't tell them apart.
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    # repair_timing -hold names every buffer it inserts hold<N>, in each stage that repairs hold, and
+    # the flow's endpoint delay cells (flow/hold_pads.tcl) are named hold_pad_<N>. Setup repair also
+    # places the kit's HB1 delay cells (as rebuffer<N>), so the master can't tell them apart.
+    if {[regexp {^hold(_pad_)?[0-9]+$} [$inst getName]]} {
       incr hold
       set hold_area [expr {$hold_area + $area}]
     }

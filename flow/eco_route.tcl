@@ -1,0 +1,76 @@
+# detailed route of the ECO's edits (flow/eco.tcl), in a session of its own. A pin that has no access
+# point stops the router (DRT-1231). Run E5 tried again in the same session, with the pin's net
+# stripped of its wires, and the router kept the shapes of the stopped attempt: 5,581 violations
+# stood unchanged from its 4th pass to its 30th. So here the pins are written to a file and the
+# session ends with exit code 3; the next session starts again from the edits, strips those pins'
+# nets of their wires and routes them globally, and the make rule runs it until the route ends
+source flow/backend_common.tcl
+open_corners $flow_dir/5_5_eco_grt.odb
+set block [ord::get_db_block]
+set pins_file $flow_dir/5_5_eco_pins.txt
+
+set pins {}
+if {[file exists $pins_file]} {
+  set handle [open $pins_file]
+  set pins [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+if {[llength $pins]} {
+  global_route -start_incremental
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco route: no instance for $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco route: [$net getName] routed again for $pin"
+  }
+  global_route -end_incremental
+}
+
+# every net that the edits stripped must have come through with its global route
+set bare 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    incr bare
+  }
+}
+if {$bare} {
+  error "eco route: $bare nets have neither wires nor global routes"
+}
+
+set route_log $reports/eco_route.log
+utl::teeFileBegin $route_log
+set failed [catch {
+  detailed_route \
+    -output_drc $reports/eco_drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -drc_report_iter_step 5 \
+    -verbose 1
+} message]
+utl::teeFileEnd
+if {$failed} {
+  set handle [open $route_log]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $found]} {
+    error "eco route: detailed route failed: $message"
+  }
+  set handle [open $pins_file a]
+  foreach {line pin} $found {
+    puts $handle $pin
+    puts "eco route: no access point for $pin"
+  }
+  close $handle
+  exit 3
+}
+check_antennas -report_file $reports/eco_antennas.txt
+write_stage $flow_dir/5_5_eco.odb
