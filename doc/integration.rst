@@ -12,12 +12,14 @@ The port protocols are specified in *Scilla-RQD interface*, and the
 function, clocks and resets in *Scilla-RQD specification*. These notes give
 what the die and the neighbours must provide and what the hand-off views
 contain. Every figure that comes from the layout names its run. The final
-database is the route of run R4 (RTL of commit 5e6fa21), finished without
-the ECO stage and signed off as run SO3 at commit d054ad9. Each topic keeps
-its layout figures in a table of its own, so that a later run replaces rows.
-A row that the views of run SO3 do not cover names the run that gave it
-(SO2 with the route of run R3, or SO1 at commit 8aa1edf). The block is not
-signed off, and its misses are listed under `Open items`_.
+database is the route of run R4 (RTL of commit 5e6fa21), repaired by the
+ECO stage of commit fcf7984 and routed again to 0 violations as run E6.
+Its sign-off run is SO4 at commit fcf7984, and the views were built from
+it, so their figures name SO4. Each topic keeps its layout figures in a
+table of its own, so that a later run replaces rows. A row that the views
+of run SO4 do not cover names the run that gave it (SO3 with the route of
+run R4 finished without the ECO, or SO1 at commit 8aa1edf). The block is
+not signed off, and its misses are listed under `Open items`_.
 
 Outline
 -------
@@ -33,14 +35,14 @@ facing the link layer. Coordinates count from the die's lower left corner.
      - Run
    * - Die (the abstract's outline)
      - 458.244 x 117.720 um, 53,944 um2
-     - SO3
+     - SO4
    * - Core
      - 453.924 x 113.400 um, 2.16 um inside every die edge; rows of 0.27 um
        and sites of 0.054 um
      - fixed at RTL freeze
    * - Signal layers
      - M1 to M7, all obstructed over the whole outline
-     - SO3
+     - SO4
 
 Pins
 ----
@@ -63,26 +65,26 @@ edges and south to north on the east and west edges.
    * - ``lnk_flit[127:0]``, then ``lnk_marker[0]``
      - 2.556, 102.732
      - 0.772
-     - SO3
+     - SO4
    * - ``lnk_flit[255:128]``, then ``lnk_marker[1]``
      - 103.548, 203.724
      - 0.772
-     - SO3
+     - SO4
    * - ``lnk_flit[383:256]``, then ``lnk_marker[2]``, split around the
        controls (a gap from 224.556 to 233.676)
      - 204.492, 304.720
      - 0.772
-     - SO3
+     - SO4
    * - controls: ``rst_n``, ``lnk_valid``, ``lnk_token``,
        ``lnk_retry_req``, ``lnk_retry_seq[5:0]``, ``clk`` (at 229.136, on
        M7), ``lnk_retry_seq[7:6]``, ``lnk_ack_seq[7:0]``
      - 225.132, 233.104
      - about 0.4
-     - SO3
+     - SO4
    * - ``lnk_flit[511:384]``, then ``lnk_marker[3]``
      - 305.484, 405.708
      - 0.772
-     - SO3
+     - SO4
 
 .. list-table:: South edge, vault switch, positions in x
    :header-rows: 1
@@ -96,7 +98,7 @@ edges and south to north on the east and west edges.
      - N = 0: 2.316, 102.992; N = 1: 103.308, 203.984; N = 2: 204.300,
        304.976; N = 3: 305.244, 405.904
      - 0.308 (``vs_q1_cmd`` 0.316)
-     - SO3
+     - SO4
 
 .. list-table:: East edge, tracking read port and register port, positions in y
    :header-rows: 1
@@ -110,13 +112,13 @@ edges and south to north on the east and west edges.
        ``trk_rd_release``, ``trk_rd_valid``
      - 2.316, 90.828
      - 0.29 to 0.32
-     - SO3
+     - SO4
    * - ``reg_ack``, ``reg_addr``, ``reg_clk`` (at 96.012, on M4),
        ``reg_rdata``, ``reg_req``, ``reg_rst_n``, ``reg_wdata``,
        ``reg_write``
      - 91.088, 115.408
      - 0.29 to 0.32
-     - SO3
+     - SO4
 
 .. list-table:: West edge, test, positions in y
    :header-rows: 1
@@ -128,12 +130,12 @@ edges and south to north on the east and west edges.
    * - ``test_mode`` (M4), ``scan_en`` (M6)
      - 3.756, 6.864
      -
-     - SO3
+     - SO4
    * - ``scan_in[i]`` on M4 and ``scan_out[i]`` on M6 beside it, for i = 0
        to 16
      - 10.044, 114.000
      - 6.27 to 6.29 from chain to chain
-     - SO3
+     - SO4
 
 Keep-outs and power grid
 ------------------------
@@ -171,13 +173,13 @@ its own share of that grid, and its supply pins are its M9 straps.
        4.96 + 21.6k and x = 2.888 to 446.232, VDD from y = 5.36 + 21.6k to
        6.96 + 21.6k and x = 3.544 to 446.888, k = 0 to 5
      - 1.6 at 21.6 per net
-     - SO3
+     - SO4
    * - M9
      - vertical straps, the supply pins: VSS from x = 3.36 + 21.6k to
        4.96 + 21.6k, VDD from 5.36 + 21.6k to 6.96 + 21.6k, k = 0 to 20,
        each from y = 2.151 to 115.569
      - 1.6 at 21.6 per net
-     - SO3
+     - SO4
 
 The die's M9 straps join the block on its pins. The block's M8 straps are not
 in the abstract, so any M8 strap of the die that crosses the outline must lie
@@ -202,7 +204,7 @@ starts the flow. Each openroad session reads one corner.
    * - GDS
      - ``scilla_rqd.gds``
      - the final stage's GDS with fill, streamed by KLayout from the final
-       DEF; in run SO3 the same file (by SHA-256) as the final GDS that the
+       DEF; in run SO4 the same file (by SHA-256) as the final GDS that the
        sign-off configuration names
      -
    * - Abstract LEF
@@ -255,7 +257,7 @@ has ``make handoff-scan-test``):
   block's flat timing at the same corner (section `Timing models`_).
 * ``scilla_rqd_pins.txt`` reads the abstract and the GDS in KLayout and
   checks the outline and every pin's layer, shape, place and label against
-  the final database. In run SO3 all 2,303 pin shapes of the 2,263 ports
+  the final database. In run SO4 all 2,303 pin shapes of the 2,263 ports
   match in both views.
 
 Timing models
@@ -301,7 +303,7 @@ Every port meets its budget on every model. The table gives each group's
 worst slack on the model and in the block's flat timing with the derates and
 drivers as signed off, at the setup corner and for hold at the fast corner.
 At every corner the model agrees with flat timing taken without derates and
-drivers to within 0.1 ps at the inputs and 11.6 ps at the outputs (run SO3),
+drivers to within 0.1 ps at the inputs and 11.6 ps at the outputs (run SO4),
 and the check allows 15 ps. The difference to the signed-off flat timing is
 what the model leaves out, and the die must cover it with its own derates.
 
@@ -313,45 +315,45 @@ what the model leaves out, and the die must cover it with its own derates.
      - Hold at FF, model / signed off (ps)
      - Run
    * - ``lnk_*`` inputs
-     - 364.1 / 317.4
-     - 28.8 / 9.4
-     - SO3
+     - 365.1 / 318.3
+     - 28.1 / 8.6
+     - SO4
    * - ``lnk_*`` outputs
-     - 275.0 / 264.6
-     - no model arc / 36.7
-     - SO3
+     - 273.8 / 263.3
+     - no model arc / 36.9
+     - SO4
    * - ``vs_*`` inputs
-     - 304.8 / 244.6
-     - 30.9 / 9.6
-     - SO3
+     - 307.5 / 247.3
+     - 30.0 / 8.7
+     - SO4
    * - ``vs_*`` outputs
-     - 286.7 / 269.5
-     - no model arc / 32.2
-     - SO3
+     - 281.6 / 264.1
+     - no model arc / 32.5
+     - SO4
    * - ``trk_*`` inputs
-     - 274.4 / 227.8
-     - 25.7 / 4.7
-     - SO3
+     - 275.6 / 228.9
+     - 25.4 / 4.3
+     - SO4
    * - ``trk_*`` outputs
-     - 238.6 / 235.6
-     - no model arc / 41.1
-     - SO3
+     - 236.0 / 233.0
+     - no model arc / 39.5
+     - SO4
    * - ``reg_*`` inputs
      - 5,840.9 / 5,811.8
-     - 15.0 / 12.2
-     - SO3
+     - 15.3 / 12.1
+     - SO4
    * - ``reg_*`` outputs
      - 5,814.6 / 5,811.9
-     - no model arc / 43.4
-     - SO3
+     - no model arc / 43.3
+     - SO4
    * - ``scan_in``
-     - 297.5 / 251.6
-     - 29.4 / 6.6
-     - SO3
+     - 299.0 / 253.2
+     - 28.5 / 5.5
+     - SO4
    * - ``scan_out``
-     - 293.6 / 296.9
-     - no model arc / 46.2
-     - SO3
+     - 292.4 / 295.7
+     - no model arc / 47.1
+     - SO4
 
 The models carry only the latest clock-to-output of each output, so hold at
 a neighbour's inputs must be taken from the flat figures above, or from
@@ -378,20 +380,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 303.7
-     - 273.6, 343.1
-     - 69.4
-     - SO3
+     - 304.3
+     - 274.5, 343.3
+     - 68.8
+     - SO4
    * - TT
-     - 241.7
-     - 219.7, 275.3
-     - 55.5
-     - SO3
+     - 242.3
+     - 220.6, 275.5
+     - 54.9
+     - SO4
    * - FF
-     - 209.9
-     - 193.3, 240.4
-     - 47.2
-     - SO3
+     - 210.4
+     - 194.1, 240.8
+     - 46.7
+     - SO4
 
 .. list-table:: ``clk`` at SS by sink class
    :header-rows: 1
@@ -404,22 +406,22 @@ same.
      - Run
    * - registers on the free tree
      - 6,866
-     - 297.2
-     - 273.6, 322.7
-     - 49.0
-     - SO3
+     - 297.8
+     - 274.5, 319.2
+     - 44.7
+     - SO4
    * - gated registers
      - 26,611
-     - 305.4
-     - 287.6, 343.1
-     - 55.5
-     - SO3
+     - 306.0
+     - 287.9, 343.3
+     - 55.4
+     - SO4
    * - SRAM clock pins (estimate)
      - 48
-     - 291.1
-     - 278.1, 320.3
-     - 42.3
-     - SO3
+     - 291.2
+     - 279.1, 322.0
+     - 42.9
+     - SO4
 
 .. list-table:: ``reg_clk``, all 85 sinks
    :header-rows: 1
@@ -431,19 +433,19 @@ same.
      - Run
    * - SS
      - 96.9
-     - 87.1, 99.1
-     - 12.1
-     - SO3
+     - 86.8, 99.1
+     - 12.3
+     - SO4
    * - TT
      - 72.7
-     - 65.3, 74.4
-     - 9.1
-     - SO3
+     - 65.1, 74.5
+     - 9.4
+     - SO4
    * - FF
      - 60.7
-     - 54.6, 62.1
-     - 7.5
-     - SO3
+     - 54.4, 62.2
+     - 7.8
+     - SO4
 
 .. list-table:: ``reg_clk`` at SS by sink class
    :header-rows: 1
@@ -456,25 +458,25 @@ same.
      - Run
    * - registers on the free tree
      - 6
-     - 87.1
-     - 87.1, 87.2
+     - 86.9
+     - 86.8, 86.9
      - 0.1
-     - SO3
+     - SO4
    * - gated registers
      - 79
      - 97.6
      - 92.2, 99.1
      - 6.9
-     - SO3
+     - SO4
 
 The gate balance works for each clock on its own, so the ``reg_clk`` gates
 carry none of the delay buffers of the ``clk`` tree, and the gated registers
-of ``reg_clk`` arrive about 10 ps after its free-running ones (run SO3).
+of ``reg_clk`` arrive about 10 ps after its free-running ones (run SO4).
 
 The clock report gives every class at every corner and mode. The limits are
 80 ps of skew over all sinks of a clock, 350 ps of insertion at every sink
 and 60 ps of slew at every tree pin. The models' insertion arcs are taken
-without the derates and drivers (``clk`` 252.7 to 358.5 ps at SS, run SO3).
+without the derates and drivers (``clk`` 253.5 to 358.9 ps at SS, run SO4).
 
 Resets
 ------
@@ -617,7 +619,7 @@ Scan
 
 The 17 chains never mix clocks. Every register is on a chain except the two
 stages of each of the five synchronizers (10 flops), which leaves 33,552
-scan cells in run SO3. Every stage is the kit's ``SDFHx1``, whose only output
+scan cells in run SO4. Every stage is the kit's ``SDFHx1``, whose only output
 is inverted, so ``scan_out`` shows the complement of what entered
 ``scan_in`` when the chain's length is odd. The order of every chain is in
 the scan description.
@@ -634,12 +636,12 @@ the scan description.
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
      - 2,091 (chain 0) or 2,092
-     - SO3
+     - SO4
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 81
-     - SO3
+     - SO4
 
 .. list-table:: Protocol
    :header-rows: 1
@@ -673,9 +675,7 @@ Power comes from the testbench's sustained-workload run (``test=workload``,
 11.6 us with a flit-quad accepted every cycle), whose activity annotates
 every pin in sign-off. That run has no cell delays, so glitch power is left
 out. The drop is static, with ideal supplies at the 21 M9 pin shapes of each
-rail, and the die grid's drop up to those pins adds to it. Run SO3 had not
-reported its power and drop when these notes were updated, so the table
-gives the figures of run SO2 (route of run R3, RTL of commit 4c52009).
+rail, and the die grid's drop up to those pins adds to it.
 
 .. list-table::
    :header-rows: 1
@@ -685,17 +685,17 @@ gives the figures of run SO2 (route of run R3, RTL of commit 4c52009).
      - Budget
      - Run
    * - Power at TT, func
-     - 234.4 mW (estimate)
+     - 232.3 mW (estimate)
      -
-     - SO2
+     - SO4
    * - IR drop, VDD
      - 2.17% (15.2 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO2
+     - SO4
    * - IR drop, VSS
-     - 1.84% (12.9 mV) (estimate)
+     - 1.85% (12.9 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO2
+     - SO4
 
 Estimates
 ---------
@@ -722,43 +722,45 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Setup at SS, func. The ``scan_en`` paths to the SE pins of the
-       staging buffers' word gates under the one-cycle max delay of
-       ``scan_en``, the parser's packet state from ``showing_head``, and
-       ``pkt_header`` into the enable of the splitter's head gate. The ECO's
-       setup repair met all of them on its estimate, but its route was not
-       run.
-     - -20.3 ps, 50 of 107,299 endpoints (-0.508 ns in all)
-     - SO3, E4
-   * - Hold at FF and TT, func and shift. The write ports of the queue SRAMs
-       (``push_item`` into the command SRAM, staging words into the data
-       SRAMs) and scan stages between staging words. These paths met hold on
-       the placement estimate but not on the extracted routes. The ECO put
-       497 hold buffers on them on its estimate, but its route was not run.
-       Hold at SS is met (+13.5 ps).
-     - -21.1 ps at FF, 253 of 71,274 endpoints (-1.643 ns in all); -3.9 ps
-       at TT, 23 endpoints (-0.033 ns in all)
-     - SO3, E4
-   * - Clock-tree slew, clock report, func and shift. Extraction reads the
-       nets above the leaf buffers slower than the placement estimate, on
-       which they were held to 35 ps.
-     - 70.8 ps against 60 ps at SS (9 tree pins), 69.2 ps at TT (7),
-       69.9 ps at FF (5)
-     - SO3
-   * - Data slew at every corner, func and shift. Nets that the last reroute
-       of global route left over the limit, among them the ``scan_en``
-       distribution to the word gates of quadrant 3.
-     - 379.9 ps against 320 ps at SS (81 pins), 344.7 ps at TT (43),
-       341.8 ps at FF (69)
-     - SO3
+   * - Setup at SS, func. The parser's packet state from ``showing_head``,
+       and ``pkt_header[65]`` into the enable of the splitter's head gate.
+       The ECO's setup repair met them at +3.5 ps on its estimate, which
+       times the nets that it changes with wire-load models, and the new
+       routes took that margin back.
+     - -11.9 ps, 15 of 107,299 endpoints (-0.099 ns in all)
+     - SO4, E6
+   * - Hold at FF and TT, func and shift. Scan stages from the vault-switch
+       output registers (``vs_q1_data``, ``vs_q2_data``) into staging words
+       of quadrant 2, and ``entry_write_data`` into the tracking free list.
+       The ECO's 691 hold buffers left +2.2 ps on its estimate, which times
+       new nets with wire-load models. Hold at SS is met (+5.7 ps).
+     - -8.4 ps at FF, 21 of 71,274 endpoints (-0.097 ns in all); -1.8 ps
+       at TT, 1 endpoint
+     - SO4, E6
+   * - Clock-tree slew at SS, clock report, func and shift. One leaf net of
+       12 registers, whose slew is set by its wire. The ECO sized its buffer
+       up one step (BUFx12 to BUFx16f), which gained 1.8 ps. TT and FF meet
+       the limit.
+     - 60.1 ps against 60 ps at ``vs_q2_data[114]$_DFF_P_/CLK`` (1 tree
+       pin); 56.8 ps at TT, 55.6 ps at FF
+     - SO4, E6
+   * - Data slew at every corner, func and shift. A chain of wire buffers
+       (``wire52853`` to ``wire52858``) that the ECO's ``repair_design`` put
+       on one long net on its wire-load estimate reads 380 to 493 ps once
+       routed. The rest is the ``scan_en`` distribution to the word gates of
+       quadrant 3.
+     - 492.9 ps against 320 ps at SS (22 pins), 337.0 ps at TT (9),
+       341.5 ps at FF (20)
+     - SO4, E6
+   * - Output capacitance at every corner, func and shift. ``wire52854`` of
+       the chain above drives more than its limit.
+     - 25.6 fF against 23.04 fF at ``wire52854/Y`` at SS, 25.7 fF at TT and
+       FF (1 pin)
+     - SO4, E6
    * - Placed utilisation. The push registers of the four queues and the
        registered consume added 212 flops to the frozen outline.
      - 53.05% against 52% +/- 1
-     - P7, SO3
-   * - The ECO stage's route was not run, so the final database is the route
-       of run R4 and carries none of the ECO's repair
-     - 519 cells new, resized or moved on the ECO's estimate
-     - E4, SO3
+     - P7, SO4
    * - The router's peak memory is over its limit of 40 GB. The peak is the
        working set of the largest batch of workers, and another allocator
        did not lower it.
@@ -766,12 +768,12 @@ Open items
      - R4
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
-     - up to 60.2 ps at the inputs and 17.2 ps at the outputs, at SS
-     - SO3
+     - up to 60.2 ps at the inputs and 17.5 ps at the outputs, at SS
+     - SO4
    * - The models give only the latest clock-to-output, and ``VDD`` and
        ``VSS`` as inputs without arcs
      -
-     - SO3
+     - SO4
    * - No capture mode is signed off: the timing modes are func
        (``scan_en`` and ``test_mode`` low) and shift (both high)
      -

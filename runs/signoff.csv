@@ -1,17 +1,17 @@
 name,figure,value
 scilla_rqd,bench_accept_pct,100
-scilla_rqd,bench_tail_to_block_cycles,10
+scilla_rqd,bench_tail_to_block_cycles,11
 scilla_rqd,bench_trk_read_cycles,3
-scilla_rqd,cell_area_um2,23304
+scilla_rqd,cell_area_um2,24190.7
 scilla_rqd,core_area_um2,51475
 scilla_rqd,die_area_um2,53944.5
-scilla_rqd,excepted_endpoints,73154
+scilla_rqd,excepted_endpoints,73334
 scilla_rqd,exceptions,12
-scilla_rqd,hold_slack_ns,-0.020597
+scilla_rqd,hold_slack_ns,-0.008419
 scilla_rqd,max_delays_ns,1
 scilla_rqd,period_ns,1
-scilla_rqd,power_mw,234.354
-scilla_rqd,setup_slack_ns,-0.082634
-scilla_rqd,synth_cells,113710
-scilla_rqd,timed_endpoints,181183
-scilla_rqd,wire_length_um,1.3342e+06
+scilla_rqd,power_mw,232.327
+scilla_rqd,setup_slack_ns,-0.01192
+scilla_rqd,synth_cells,113787
+scilla_rqd,timed_endpoints,181866
+scilla_rqd,wire_length_um,1.34473e+06

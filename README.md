@@ -9,92 +9,88 @@ tracking table and queues the blocks for the vault switch in four quadrant
 queues. It is a flat ASAP7 block at 1.0 GHz with 24 SRAM macros, taken from
 SystemVerilog to layout by the project's own Yosys and OpenROAD flow.
 
-![placement and power grid of run R4](doc/images/final.png)
+![placement and power grid of run E6](doc/images/final.png)
 
-The picture shows the placed cells of run R4's routed layout, its 24 SRAM
-macros by unit on the south edge and at the east end, and the M8 and M9
-power straps. Signal wires are left out.
+The picture shows the placed cells of the final layout (run R4's route with
+the ECO of run E6), its 24 SRAM macros by unit on the south edge and at the
+east end, and the M8 and M9 power straps. Signal wires are left out.
 
 ## Status
 
-The design is **not signed off**. The closure run of this session took the
-RTL of commit 5e6fa21 (push registers by the queue SRAMs, so that no queue
-path crosses the strip twice in a cycle) with the flow of commit d054ad9
-from synthesis to a clean detailed route (runs S3, P7, C4, G4 and R4) and
-through a full `signoff run` in both modes (run SO3 on the finish of the
-route, `FINISH_FROM=5_4_route`). The ECO stage repaired the extracted route
-on its own estimate (run E4) but its route did not run, so the final
-database is the route of run R4. SO3's verdict and every miss are below and
-in [signoff/pending](signoff/pending).
+The design is **not signed off**. The RTL of commit 5e6fa21 went through the
+flow of commit d054ad9 to a clean detailed route (runs S3, P7, C4, G4 and
+R4), and the ECO stage of commit fcf7984 repaired that route on its
+extracted parasitics and routed the change to 0 violations (run E6). The
+final database is E6's, and `signoff run` judged it (run SO4, commit
+fcf7984, `--record`). Every miss is below and in
+[signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Standard cells after synthesis | about 48,000 (estimate in the requirements) | 113,787 (33,562 flops, 343 clock gates); by unit in the specification, Microarchitecture, Size | S3, 5e6fa21 |
 | Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um, die 458.244 x 117.720 um | P7, 5e6fa21 |
-| Utilisation after placement | 52% +/- 1 | 53.05% (miss) | P7 (`make targets` on SO3) |
-| SLVT share | at most 25% of cells | 8.36% (11,865 of 141,928 cells) | SO3 (`make targets`) |
-| Hold-buffer area | under 10% of cell area | 6.02% (19,937 repair buffers, 1,453.3 of 24,137.2 um2; `make targets` leaves out the 1,784 endpoint delay cells, with which the flow's report gives 6.59%) | SO3 (`make targets`), R4 |
-| Clock skew, all sinks of clk with SRAM pins | 80 ps | 69.4 ps at SS, 55.5 at TT, 47.2 at FF; reg_clk 12.1 ps at SS | SO3 (`make clock-report`, extracted) |
-| Insertion delay | at most 350 ps | 343.1 ps at SS, latest sink | SO3 (`make clock-report`) |
-| Clock-tree slew | 60 ps | 70.8 ps at SS on 9 tree pins (69.2 at TT, 69.9 at FF) | SO3 (`make clock-report`) |
-| Setup WNS / TNS, SS, func | 0 | -20.3 ps / -0.508 ns, 50 endpoints | SO3 |
-| Hold WNS, FF / TT / SS, func and shift | 0 | -21.1 / -3.9 / +13.5 ps (253 / 23 / 0 endpoints) | SO3 |
-| Data slew | 320 ps | 379.9 ps at SS, 81 pins; 344.7 at TT, 43 pins; 341.8 at FF, 69 pins | SO3 |
-| Detailed-route violations | 0 | 0 after 10 passes | R4, d054ad9 |
-| Router peak memory | under 40 GB | 46.1 GB on 8 threads | R4, d054ad9 |
-| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of 20 other seeds (listed miss) | SO3 |
-| Power, `test=workload`, TT | | 234.4 mW (SRAMs at their stated figures: an estimate); SO3 had not reported it at landing | SO2 |
-| Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 1.84% (12.9 mV); SO3 had not reported it at landing | SO2 |
-| Tail flit to first block access | at most 11 cycles | 11 | SO3 |
-| Tracking read | at most 3 cycles | 3 | SO3 |
-| Scan shift, 17 chains | every chain | all 17 pass | SO3 (`make scan-shift`) |
-| Four-state reset simulation | no unknown control output | passes | SO3 (`make fourstate`) |
-| Hand-off views and checks | views built, port budgets, pins | built from the final database of R4; budgets, pins and scan description pass | SO3 (`make handoff`) |
-| CI | about 20 minutes | 26 minutes in a clean clone of 693e31d, empty HOME, 6 threads, beside the sign-off run | 693e31d |
+| Utilisation after placement | 52% +/- 1 | 53.05% (miss) | P7 (`make targets` in SO4) |
+| SLVT share | at most 25% of cells | 8.32% (11,864 of 142,638 cells) | SO4 (`make targets`), fcf7984 |
+| Hold-buffer area | under 10% of cell area | 6.75% (22,412 cells, 1,633.7 of 24,190.7 um2, the endpoint delay cells counted) | SO4 (`make targets`), fcf7984 |
+| Clock skew, all sinks of clk with SRAM pins | 80 ps | 68.8 ps at SS, 54.9 at TT, 46.7 at FF; reg_clk 12.3 ps at SS | SO4 (`make clock-report`, extracted) |
+| Insertion delay | at most 350 ps | 343.3 ps at SS, latest sink | SO4 (`make clock-report`) |
+| Clock-tree slew | 60 ps | 60.1 ps at SS on 1 pin (SO3: 70.8 on 9); 56.8 at TT, 55.6 at FF | SO4 (`make clock-report`) |
+| Setup WNS / TNS, SS, func | 0 | -11.9 ps / -0.099 ns (SO3: -20.3 / -0.508) | SO4 |
+| Hold WNS, FF / TT / SS, func and shift | 0 | -8.4 / -1.8 / +5.7 ps (SO3: -21.1 / -3.9 / +13.5) | SO4 |
+| Data slew | 320 ps | 492.9 ps at SS, 22 pins (SO3: 379.9, 81); 337.0 at TT, 9 pins; 341.5 at FF, 20 pins | SO4 |
+| Output capacitance | Liberty's limit | 25.6 fF against 23.04 at one ECO wire buffer | SO4 |
+| Detailed-route violations | 0 | 0 (route R4, 10 passes; ECO route E6, 7 passes) | R4, E6 |
+| Router peak memory | under 40 GB | 46.1 GB (R4), 47.8 GB (E6's route), 8 threads | R4, E6 |
+| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO4; the 20 seeds at 5e6fa21 |
+| Power, `test=workload`, TT | | 232.3 mW (SRAMs at their stated figures, 170.8 mW of it: an estimate) | SO4 |
+| Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 1.85% (12.9 mV); an estimate, as power | SO4 |
+| Tail flit to first block access | at most 11 cycles | 11 | SO4 |
+| Tracking read | at most 3 cycles | 3 | SO4 |
+| Scan shift, 17 chains | every chain | all 17 pass | SO4 (`make scan-shift`) |
+| Four-state reset simulation | no unknown control output | passes | SO4 (`make fourstate`) |
+| Hand-off views and checks | views built, port budgets, pins | built from E6's final database; budgets, pins and scan description pass | SO4 (`make handoff`) |
+| CI | about 20 minutes | 21 minutes in a clean clone of fcf7984, empty HOME, 4 threads, beside the sign-off run | fcf7984 |
 
-SO3 had not ended when this landing was made, after 72 minutes. Its
-finished checks: lock, size, design, structure, placement, equivalence,
-bench, coverage, grid, gate-level simulation, LVS, crossings, macros, DRC,
-mutants, power, parasitics, corners, rtl, sdc, constrained and exceptions
-passed; slack, electrical and clocks failed (clock-pin slew at TT, 61.3 ps
-on 3 pins against 60; the other figures are in the table); rebuilt, frozen
-and antenna were not applicable. IR, routing, goals, record, levels and
-faults were still running, so this landing carries no
-verdict line of SO3, and `runs/signoff.csv` still holds SO2's figures
-(the run writes it at its end). The power and IR figures are SO2's until
-then. Timing through the SRAMs rests on their typical-only views and is an
-estimate, and so are power and IR drop.
+SO4's verdict is SIGNOFF FAIL: 25 checks passed; slack is open (every
+miss on a pending row); electrical failed on a new miss, one output over
+its capacitance limit (now a pending row); and clocks failed only because
+its two pending rows for clock-pin slew at TT had nothing left under them
+(now removed). The checks that passed: lock, size, design, structure,
+equivalence, placement, bench, coverage, crossings, LVS, gate-level
+simulation, power, DRC, mutants, parasitics, grid, corners, rtl, macros,
+exceptions, constrained, sdc, IR, routing and goals; frozen, antenna,
+rebuilt, levels, faults and record were not applicable (record: this run
+wrote `runs/signoff.csv`). A run of the clocks and electrical checks alone
+with the new pending file (run SO4b) is recorded in the SO4 record. Timing through the SRAMs rests on
+their typical-only views and is an estimate, and so are power and IR drop.
 
 Open items (rows of [signoff/pending](signoff/pending)):
 
-- Setup at SS, -20.3 ps on 50 endpoints: `scan_en` into the SE pins of the
-  staging buffers' word gates under its one-cycle max delay, the parser's
-  packet state from `showing_head`, and `pkt_header` into the splitter's
-  head gate. The ECO's setup repair met them on its estimate with 4 cells
-  resized and 3 pin swaps (run E4).
-- Hold at FF, -21.1 ps on 253 endpoints, and at TT, -3.9 ps on 23, in both
-  modes: the write ports of the queue SRAMs (`push_item` and the staging
-  words) and scan stages between staging words. Hold at SS is met (+13.5
-  ps). The ECO put 497 hold buffers on them on its estimate (run E4).
-- Data slew over 320 ps at every corner (379.9 ps at SS on 81 pins, 341.8
-  ps at FF on 69), on nets that the last reroute of global route left over
-  the limit and on the `scan_en` distribution in quadrant 3.
-- Clock-tree slew, 70.8 ps at SS on 9 pins above the leaf buffers (SO2: 82.1
-  on 27), and sign-off's clock check fails on 3 clock pins at TT (61.3 ps
-  at `entry_write_data[99]`, against 60). Skew (69.4 ps) and insertion
-  (343.1 ps) meet their limits.
+- Setup at SS, -11.9 ps: `showing_head` into the parser's packet state and
+  `pkt_header[65]` into the splitter's head gate.
+- Hold at FF, -8.4 ps, and at TT, -1.8 ps, in both modes: scan stages from
+  the vault-switch output registers into staging words of quadrant 2, and
+  `entry_write_data` into the tracking free list. Hold at SS is met.
+- Data slew over 320 ps (492.9 ps at SS on 22 pins, 341.5 ps at FF on 20)
+  and one output over its capacitance limit: a chain of wire buffers that
+  the ECO's `repair_design` put on one long net, and the `scan_en`
+  distribution to the word gates of quadrant 3.
+- All three have one cause in the ECO (record E6): its repair times the
+  nets that it creates or changes with wire-load models (EST-0027), since
+  the session reads the extracted SPEF for the old nets and has no estimate
+  for new ones. It met setup at +3.5 ps and hold at +2.2 ps on that
+  estimate, and the routed result reads -11.9 and -8.4 ps.
+- Clock-tree slew, 60.1 ps at SS on one leaf pin, by 0.1 ps. Skew (68.8 ps)
+  and insertion (343.3 ps) meet their limits.
 - Placed utilisation 53.05% against 52% +/- 1 (`make targets`): the push
   registers added 212 flops to the frozen outline.
-- The ECO stage's route has not run on this design: its trial on R3's route
-  (E3) reworked the whole die, and its run on R4's route (E4, 519 cells and
-  1,840 nets) was stopped beside the sign-off run to keep memory for it.
-  `make` finishes from the ECO (`FINISH_FROM=5_5_eco` by default); this
-  session finished from the route.
-- Router memory peaks at 46.1 GB on 8 threads (record R4). The router keeps
-  each batch of workers until the batch ends, so the peak follows the die's
-  area; jemalloc did not lower it, and the flow after commit d054ad9 runs the
-  router under the default allocator again, so R4 was routed with a flow
-  that differs from the head in that alone.
+- Router memory: 46.1 GB for the full route (R4) and 47.8 GB for the ECO's
+  route (E6), on 8 threads. The router keeps each batch of workers until the
+  batch ends, and the ECO's first pass reworks the whole die, so both
+  follow the die's area; on this 48 GB machine E5's route used swap.
+- The ECO route of E6 was given the four pins without access points that
+  E5 had met (record E6); the make rule finds them itself, in up to three
+  route sessions.
 - Release 1.0 (a `make signoff` from a clean checkout) was not run, and no
   capture mode is signed off.
 
@@ -103,16 +99,14 @@ would stop every landing): `+test=workload +seed=N` accepts 99.98 to
 99.99% of quads on 4 of seeds 1 to 20 (seeds 6, 8, 13 and 18; seed 8:
 99.98, first edge without a quad 6537). The parser's group hold stopped the
 tokens after a burst of blocks into one quadrant filled its command staging
-FIFO. Before this session's change 12 of the 20 seeds missed.
-`+test=regs` passes on seeds 1 to 20, seed 5 included.
+FIFO. `+test=regs` passes on seeds 1 to 20.
 
-Closed in this session: the queue's pop loop (SO2: -82.6 ps) is gone from
-the worst paths at every step (records G4 and SO3); the splitter's room is
-exact again; the gate balance works per clock, and reg_clk's gates get no
-delay buffers; the clock-tree drivers are sized up before they are
-copied; the hold margin after the tree is 10 ps, and endpoints that the
-repair leaves get a delay cell of their own before the last global route;
-the ECO repairs without margins (E3 against E4: 3,702 against 519 cells).
+Closed in this session: the ECO stage routes its change in sessions of its
+own, which start again from the edits when a pin has no access point (E5
+tried again in one session and kept 5,581 violations); the ECO mends tree
+nets that extraction reads over 55 ps (tree slew 70.8 to 60.1 ps, and
+sign-off's clock-pin slew at TT meets its limit in SO4); `make targets` counts the
+endpoint delay cells as hold buffers.
 
 The runs are recorded in [runs/](runs/) with excerpts in
 [runs/reports/](runs/reports/).
