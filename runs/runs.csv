@@ -34,3 +34,4 @@ SO3,2026-12-25,d054ad9,full sign-off on the route of R4 (no ECO),-20.3,-507.9,-2
 E5,2026-12-25,d054ad9 with the ECO edits of fcf7984 (not committed on its own),ECO on the route of R4 with the clock mend and margins; route retried in one session kept 5581 violations,-20.3 before,-507.9 before,-21.1 (FF) before,,5581,,,e5_eco.rst,5851,47804
 E6,2026-12-25,fcf7984,ECO on the route of R4 with the route in a session of its own (0 violations after 7 passes),-11.9,-99.4,-8.4 (FF),,0,24117.9,140973,e6_eco.rst,3706,47783
 SO4,2026-12-25,fcf7984,full sign-off on the ECO of E6 (SIGNOFF FAIL: capacitance at one ECO buffer and two stale pending rows; slack open),-11.9,-99.4,-8.4 (FF),0 (G4),0 (routing and DRC deck),24117.9,140973,so4_signoff.rst,4336,
+SO4b,2026-12-25,1ca2b6e,sign-off checks clocks and electrical alone with the pending file of SO4 (clocks pass; electrical open),-11.9,,-8.4 (FF),,,,,so4_signoff.rst,2288,

@@ -73,3 +73,15 @@ each own check fails on its bad input. ``clock-report`` fails on tree slew
 at SS only (60.1 ps on one pin). ``targets`` fails on the placed
 utilisation, 53.05% against 52% +/- 1; SLVT share (8.32%) and hold-buffer
 area (6.75%) meet their limits.
+
+Run SO4b is ``signoff run signoff/scilla_rqd.toml --only clocks,electrical
+-j 12`` (its own output folder) on the same database after the pending
+file was brought up to SO4: clocks passed (16 of 16 items), and electrical
+was open (every miss on a pending row). With those two checks so, SO4's
+other results give the verdict SIGNOFF OPEN on this database; a full run
+that shows it was not made.
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 830 s
+   PASS  clocks       16 of 16 items passed, 2288 s

@@ -49,7 +49,7 @@ fcf7984, `--record`). Every miss is below and in
 | Scan shift, 17 chains | every chain | all 17 pass | SO4 (`make scan-shift`) |
 | Four-state reset simulation | no unknown control output | passes | SO4 (`make fourstate`) |
 | Hand-off views and checks | views built, port budgets, pins | built from E6's final database; budgets, pins and scan description pass | SO4 (`make handoff`) |
-| CI | about 20 minutes | 21 minutes in a clean clone of fcf7984, empty HOME, 4 threads, beside the sign-off run | fcf7984 |
+| CI | about 20 minutes | 19 minutes in a clean clone of 1ca2b6e, empty HOME, 8 threads, beside run SO4b | 1ca2b6e |
 
 SO4's verdict is SIGNOFF FAIL: 25 checks passed; slack is open (every
 miss on a pending row); electrical failed on a new miss, one output over
@@ -61,7 +61,9 @@ simulation, power, DRC, mutants, parasitics, grid, corners, rtl, macros,
 exceptions, constrained, sdc, IR, routing and goals; frozen, antenna,
 rebuilt, levels, faults and record were not applicable (record: this run
 wrote `runs/signoff.csv`). A run of the clocks and electrical checks alone
-with the new pending file (run SO4b) is recorded in the SO4 record. Timing through the SRAMs rests on
+with the new pending file (run SO4b, commit 1ca2b6e) passed clocks and
+left electrical open, so SO4's results give SIGNOFF OPEN on this database;
+no full run showed it. Timing through the SRAMs rests on
 their typical-only views and is an estimate, and so are power and IR drop.
 
 Open items (rows of [signoff/pending](signoff/pending)):
