@@ -103,7 +103,7 @@ would stop every landing): `+test=workload +seed=N` accepts 99.98 to
 tokens after a burst of blocks into one quadrant filled its command staging
 FIFO. `+test=regs` passes on seeds 1 to 20.
 
-Closed in this session: the ECO stage routes its change in sessions of its
+Closed since run SO3: the ECO stage routes its change in sessions of its
 own, which start again from the edits when a pin has no access point (E5
 tried again in one session and kept 5,581 violations); the ECO mends tree
 nets that extraction reads over 55 ps (tree slew 70.8 to 60.1 ps, and
