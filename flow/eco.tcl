@@ -12,14 +12,27 @@ set eco_slew_limit 320
 set eco_slew_group 12
 set eco_setup_margin 6
 set eco_hold_margin 6
-open_corners $flow_dir/5_4_route.odb
+# a round of the ECO: the routed database that it starts from, the stage that it writes, the name
+# of its reports, and whether it may move tree drivers. The first round starts from the detailed
+# route; the second (make eco2) from the first round's routed result, with no driver moved (run E7)
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_from [env_or ECO_FROM 5_4_route]
+set eco_to [env_or ECO_TO 5_5_eco]
+set eco_name [env_or ECO_NAME eco]
+set eco_clock_moves [env_or ECO_CLOCK_MOVES 1]
+open_corners $flow_dir/$eco_from.odb
 set block [ord::get_db_block]
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_4_route.spef
+  read_spef -corner $corner $flow_dir/$eco_from.spef
 }
 read_constraints
-report_stage eco_before
+report_stage ${eco_name}_before
 
 # cells as routed, to find what the repair changes
 set routed {}
@@ -69,13 +82,19 @@ proc mend_clock_slew {} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $::clock_driver_sizes $to]]
     }
     set moved ""
-    if {$trunk} {
+    if {$trunk && $::eco_clock_moves} {
       lassign [$driver getAvgXY] ok driver_x driver_y
       lassign [centre $loads] load_x load_y
       place_at $inst [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]
       set moved [format ", moved %.1f um" [microns [expr {(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / 2}]]]
     }
-    puts [format "eco: clock net %s, %.1f ps, %s now %s%s" [$net getName] $worst $from [[$inst getMaster] getName] $moved]
+    set to_master [[$inst getMaster] getName]
+    if {$to_master eq $from && $moved eq ""} {
+      puts [format "eco: clock net %s, %.1f ps, %s left as it is (largest size, no move in this round)" \
+              [$net getName] $worst $from]
+      continue
+    }
+    puts [format "eco: clock net %s, %.1f ps, %s now %s%s" [$net getName] $worst $from $to_master $moved]
     incr mended
   }
   puts "eco: $mended clock nets mended"
@@ -91,7 +110,7 @@ mend_clock_slew
 # edit made after it has left unestimated
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_4_route.spef
+  read_spef -corner $corner $flow_dir/$eco_from.spef
 }
 
 # nets whose load pins stay over the slew limit less the margin, at SS or FF, after repair_design:
@@ -105,7 +124,7 @@ proc slew_violating_nets {} {
   set_max_transition [expr {$::eco_slew_limit * (1 - $::eco_slew_margin / 100.0)}] [current_design]
   set nets {}
   foreach corner {slow fast} {
-    set file [file join $::reports eco_slew_$corner.txt]
+    set file [file join $::reports ${::eco_name}_slew_$corner.txt]
     report_check_types -max_slew -violators -corner $corner -digits 3 > $file
     set handle [open $file]
     set lines [split [read $handle] "\n"]
@@ -227,7 +246,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 puts "eco: [llength $changed] cells new, resized or moved"
-report_stage eco_after
+report_stage ${eco_name}_after
 
 # the nets of those cells lose their wires and are routed again, and so do the signal nets of the
 # cells that abut them: run E1's route stopped on a neighbour's pin that had lost its access point
@@ -280,9 +299,9 @@ foreach inst [concat $changed [dict values $neighbours]] {
 dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 puts "eco: [dict size $neighbours] abutting cells, [dict size $touched] nets routed again"
 
 # the edits and their global routes are written for the route, which runs in sessions of its own
 # (flow/eco_route.tcl)
-write_stage $flow_dir/5_5_eco_grt.odb
+write_stage $flow_dir/${eco_to}_grt.odb

@@ -5,9 +5,12 @@
 # session ends with exit code 3; the next session starts again from the edits, strips those pins'
 # nets of their wires and routes them globally, and the make rule runs it until the route ends
 source flow/backend_common.tcl
-open_corners $flow_dir/5_5_eco_grt.odb
+# the round's stage and report names, as in flow/eco.tcl
+set eco_to [expr {[info exists ::env(ECO_TO)] && $::env(ECO_TO) ne "" ? $::env(ECO_TO) : "5_5_eco"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne "" ? $::env(ECO_NAME) : "eco"}]
+open_corners $flow_dir/${eco_to}_grt.odb
 set block [ord::get_db_block]
-set pins_file $flow_dir/5_5_eco_pins.txt
+set pins_file $flow_dir/${eco_to}_pins.txt
 
 set pins {}
 if {[file exists $pins_file]} {
@@ -47,11 +50,11 @@ if {$bare} {
   error "eco route: $bare nets have neither wires nor global routes"
 }
 
-set route_log $reports/eco_route.log
+set route_log $reports/${eco_name}_route.log
 utl::teeFileBegin $route_log
 set failed [catch {
   detailed_route \
-    -output_drc $reports/eco_drc.rpt \
+    -output_drc $reports/${eco_name}_drc.rpt \
     -droute_end_iter $route_end_iteration \
     -drc_report_iter_step 5 \
     -verbose 1
@@ -72,5 +75,5 @@ if {$failed} {
   close $handle
   exit 3
 }
-check_antennas -report_file $reports/eco_antennas.txt
-write_stage $flow_dir/5_5_eco.odb
+check_antennas -report_file $reports/${eco_name}_antennas.txt
+write_stage $flow_dir/$eco_to.odb

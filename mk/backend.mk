@@ -69,24 +69,39 @@ $(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/rep
 	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
 
 # the route of the edits runs in sessions of their own: one that meets a pin without an access point
-# names it in 5_5_eco_pins.txt and ends with exit code 3, and the next strips that pin's net too
+# names it in <stage>_pins.txt and ends with exit code 3, and the next strips that pin's net too.
+# eco_round: routed stage to start from, stage to write, report name, tree drivers may move (1 or 0)
 ECO_ROUTE_ATTEMPTS ?= 5
-$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
-	$(call run,extract_route,5_4_extract.log,EXTRACT_DB=$(FLOW_DIR)/5_4_route.odb EXTRACT_SPEF=$(FLOW_DIR)/5_4_route.spef $(ROUTER) flow/extract.tcl)
-	$(call run,eco,5_5_eco.log,$(ROUTER) flow/eco.tcl)
-	@grep '^eco:' $(LOGS)/5_5_eco.log
-	@rm -f $(FLOW_DIR)/5_5_eco_pins.txt
+define eco_round
+	$(call run,extract_$(3),$(1)_extract.log,EXTRACT_DB=$(FLOW_DIR)/$(1).odb EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef $(ROUTER) flow/extract.tcl)
+	$(call run,$(3),$(2).log,ECO_FROM=$(1) ECO_TO=$(2) ECO_NAME=$(3) ECO_CLOCK_MOVES=$(4) $(ROUTER) flow/eco.tcl)
+	@grep '^eco:' $(LOGS)/$(2).log
+	@rm -f $(FLOW_DIR)/$(2)_pins.txt
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  log=$(LOGS)/5_5_eco_route_$$attempt.log; \
-	  echo "eco route, attempt $$attempt: $(ROUTER) flow/eco_route.tcl"; \
+	  log=$(LOGS)/$(2)_route_$$attempt.log; \
+	  echo "$(3) route, attempt $$attempt: $(ROUTER) flow/eco_route.tcl"; \
 	  start=$$(date +%s); \
-	  code=0; /usr/bin/time -f %M -o $$log.peak $(ROUTER) flow/eco_route.tcl >$$log 2>&1 || code=$$?; \
-	  echo "$$(date -u +%FT%TZ) eco_route_$$attempt $$(( $$(date +%s) - start )) s $$(( $$(tail -n 1 $$log.peak) / 1024 )) MB" >>$(REPORTS)/runtime.txt; \
+	  code=0; /usr/bin/time -f %M -o $$log.peak env ECO_TO=$(2) ECO_NAME=$(3) $(ROUTER) flow/eco_route.tcl >$$log 2>&1 || code=$$?; \
+	  echo "$$(date -u +%FT%TZ) $(3)_route_$$attempt $$(( $$(date +%s) - start )) s $$(( $$(tail -n 1 $$log.peak) / 1024 )) MB" >>$(REPORTS)/runtime.txt; \
 	  grep '^eco route:' $$log || true; \
 	  if [ $$code -eq 0 ]; then grep -E 'Number of violations' $$log | tail -n 1; exit 0; fi; \
 	  if [ $$code -ne 3 ]; then tail -n 30 $$log; exit 1; fi; \
 	done; \
-	echo "eco route: pins without access points after $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1
+	echo "$(3) route: pins without access points after $(ECO_ROUTE_ATTEMPTS) sessions"; exit 1
+endef
+
+$(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
+	$(call eco_round,5_4_route,5_5_eco,eco,1)
+
+# a second round on the routed result of the first, on its own extraction, with no tree driver moved:
+# run E7's first round moved two trunk drivers, timed their nets on the old extraction, and left hold
+# at -7.4 ps at FF where it had seen +4.5. The finish stage takes it with FINISH_FROM=5_6_eco2
+$(FLOW_DIR)/stamps/eco2.sha: $(FLOW_DIR)/5_5_eco.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
+		flow/eco_route.tcl FORCE
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
+
+$(FLOW_DIR)/5_6_eco2.odb: $(FLOW_DIR)/stamps/eco2.sha
+	$(call eco_round,5_5_eco,5_6_eco2,eco2,0)
 
 # fill, hand-off views and final timing, from the ECO's database
 FINISH_FROM ?= 5_5_eco
@@ -119,11 +134,12 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(GDS_C
 clock-report: $(CLOCK_ODB)
 	python3 scripts/clock_report.py $(CLOCK_ODB)
 
-.PHONY: cts grt route eco final gds all-flow
+.PHONY: cts grt route eco eco2 final gds all-flow
 cts: $(FLOW_DIR)/5_2_cts.odb
 grt: $(FLOW_DIR)/5_3_2_grt.odb
 route: $(FLOW_DIR)/5_4_route.odb
 eco: $(FLOW_DIR)/5_5_eco.odb
+eco2: $(FLOW_DIR)/5_6_eco2.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 all-flow: gds
