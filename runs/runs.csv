@@ -35,3 +35,5 @@ E5,2026-12-25,d054ad9 with the ECO edits of fcf7984 (not committed on its own),E
 E6,2026-12-25,fcf7984,ECO on the route of R4 with the route in a session of its own (0 violations after 7 passes),-11.9,-99.4,-8.4 (FF),,0,24117.9,140973,e6_eco.rst,3706,47783
 SO4,2026-12-25,fcf7984,full sign-off on the ECO of E6 (SIGNOFF FAIL: capacitance at one ECO buffer and two stale pending rows; slack open),-11.9,-99.4,-8.4 (FF),0 (G4),0 (routing and DRC deck),24117.9,140973,so4_signoff.rst,4336,
 SO4b,2026-12-25,1ca2b6e,sign-off checks clocks and electrical alone with the pending file of SO4 (clocks pass; electrical open),-11.9,,-8.4 (FF),,,,,so4_signoff.rst,2288,
+E7,2026-12-25,14744f4,ECO on the route of R4 with the placement estimate under the extraction; load-slew buffers and endpoint delay cells; route in three sessions by the make rule (0 violations),+3.3,0,-7.4 (FF),,0,24151.1,141376,e7_eco.rst,5956,47815
+SO5,2026-12-25,14744f4,full sign-off on the ECO of E7 (SIGNOFF FAIL: 15 pending rows with nothing left under them; hold at FF the one miss),+3.3,0,-7.4 (FF),0 (G4),0 (routing and DRC deck),24151.1,141376,so5_signoff.rst,3863,17720

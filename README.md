@@ -9,92 +9,88 @@ tracking table and queues the blocks for the vault switch in four quadrant
 queues. It is a flat ASAP7 block at 1.0 GHz with 24 SRAM macros, taken from
 SystemVerilog to layout by the project's own Yosys and OpenROAD flow.
 
-![placement and power grid of run E6](doc/images/final.png)
+![placement and power grid of run E7](doc/images/final.png)
 
 The picture shows the placed cells of the final layout (run R4's route with
-the ECO of run E6), its 24 SRAM macros by unit on the south edge and at the
+the ECO of run E7), its 24 SRAM macros by unit on the south edge and at the
 east end, and the M8 and M9 power straps. Signal wires are left out.
 
 ## Status
 
 The design is **not signed off**. The RTL of commit 5e6fa21 went through the
 flow of commit d054ad9 to a clean detailed route (runs S3, P7, C4, G4 and
-R4), and the ECO stage of commit fcf7984 repaired that route on its
-extracted parasitics and routed the change to 0 violations (run E6). The
-final database is E6's, and `signoff run` judged it (run SO4, commit
-fcf7984, `--record`). Every miss is below and in
+R4), and the ECO stage of commit 14744f4 repaired that route on its
+extracted parasitics and routed the change to 0 violations (run E7). The
+final database is E7's, and `signoff run` judged it (run SO5, commit
+14744f4, `--record`). Every miss is below and in
 [signoff/pending](signoff/pending).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Standard cells after synthesis | about 48,000 (estimate in the requirements) | 113,787 (33,562 flops, 343 clock gates); by unit in the specification, Microarchitecture, Size | S3, 5e6fa21 |
 | Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um, die 458.244 x 117.720 um | P7, 5e6fa21 |
-| Utilisation after placement | 52% +/- 1 | 53.05% (miss) | P7 (`make targets` in SO4) |
-| SLVT share | at most 25% of cells | 8.32% (11,864 of 142,638 cells) | SO4 (`make targets`), fcf7984 |
-| Hold-buffer area | under 10% of cell area | 6.75% (22,412 cells, 1,633.7 of 24,190.7 um2, the endpoint delay cells counted) | SO4 (`make targets`), fcf7984 |
-| Clock skew, all sinks of clk with SRAM pins | 80 ps | 68.8 ps at SS, 54.9 at TT, 46.7 at FF; reg_clk 12.3 ps at SS | SO4 (`make clock-report`, extracted) |
-| Insertion delay | at most 350 ps | 343.3 ps at SS, latest sink | SO4 (`make clock-report`) |
-| Clock-tree slew | 60 ps | 60.1 ps at SS on 1 pin (SO3: 70.8 on 9); 56.8 at TT, 55.6 at FF | SO4 (`make clock-report`) |
-| Setup WNS / TNS, SS, func | 0 | -11.9 ps / -0.099 ns (SO3: -20.3 / -0.508) | SO4 |
-| Hold WNS, FF / TT / SS, func and shift | 0 | -8.4 / -1.8 / +5.7 ps (SO3: -21.1 / -3.9 / +13.5) | SO4 |
-| Data slew | 320 ps | 492.9 ps at SS, 22 pins (SO3: 379.9, 81); 337.0 at TT, 9 pins; 341.5 at FF, 20 pins | SO4 |
-| Output capacitance | Liberty's limit | 25.6 fF against 23.04 at one ECO wire buffer | SO4 |
-| Detailed-route violations | 0 | 0 (route R4, 10 passes; ECO route E6, 7 passes) | R4, E6 |
-| Router peak memory | under 40 GB | 46.1 GB (R4), 47.8 GB (E6's route), 8 threads | R4, E6 |
-| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO4; the 20 seeds at 5e6fa21 |
-| Power, `test=workload`, TT | | 232.3 mW (SRAMs at their stated figures, 170.8 mW of it: an estimate) | SO4 |
-| Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 1.85% (12.9 mV); an estimate, as power | SO4 |
-| Tail flit to first block access | at most 11 cycles | 11 | SO4 |
-| Tracking read | at most 3 cycles | 3 | SO4 |
-| Scan shift, 17 chains | every chain | all 17 pass | SO4 (`make scan-shift`) |
-| Four-state reset simulation | no unknown control output | passes | SO4 (`make fourstate`) |
-| Hand-off views and checks | views built, port budgets, pins | built from E6's final database; budgets, pins and scan description pass | SO4 (`make handoff`) |
+| Utilisation after placement | 52% +/- 1 | 53.05% (miss) | P7 (`make targets` in SO5) |
+| SLVT share | at most 25% of cells | 8.30% (11,875 of 143,041 cells) | SO5 (`make targets`), 14744f4 |
+| Hold-buffer area | under 10% of cell area | 6.86% (22,780 cells, 1,660.7 of 24,223.9 um2, the endpoint delay cells counted) | SO5 (`make targets`), 14744f4 |
+| Clock skew, all sinks of clk with SRAM pins | 80 ps | 69.4 ps at SS, 55.4 at TT, 47.1 at FF; reg_clk 12.3 ps at SS | SO5 (`make clock-report`, extracted) |
+| Insertion delay | at most 350 ps | 343.1 ps at SS, latest sink | SO5 (`make clock-report`) |
+| Clock-tree slew | 60 ps | 58.7 ps at SS (SO4: 60.1); 54.2 at TT | SO5 (`make clock-report`) |
+| Setup WNS / TNS, SS, func | 0 | +3.3 ps / 0 (SO4: -11.9 / -0.099 ns) | SO5 |
+| Hold WNS, FF / TT / SS, func and shift | 0 | -7.4 (19 endpoints) / +1.2 / +17.6 ps (SO4: -8.4 / -1.8 / +5.7) | SO5 |
+| Data slew | 320 ps | met: 301.1 ps at SS, 277.9 at TT, 286.0 at FF (SO4: 492.9 ps at SS on 22 pins) | SO5 |
+| Output capacitance | Liberty's limit | met: 16.1 fF worst against 23.04 (SO4: one pin over) | SO5 |
+| Detailed-route violations | 0 | 0 (route R4, 10 passes; ECO route E7, 6 passes) | R4, E7 |
+| Router peak memory | under 40 GB | 46.1 GB (R4), 47.8 GB (E7's route), 8 threads | R4, E7 |
+| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO5; the 20 seeds at 5e6fa21 |
+| Power, `test=workload`, TT | | 232.4 mW (SRAMs at their stated figures, 170.8 mW of it in SO4: an estimate) | SO5 |
+| Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 1.85% (12.9 mV); an estimate, as power | SO5 |
+| Tail flit to first block access | at most 11 cycles | 11 | SO5 |
+| Tracking read | at most 3 cycles | 3 | SO5 |
+| Scan shift, 17 chains | every chain | all 17 pass | SO5 (`make scan-shift`) |
+| Four-state reset simulation | no unknown control output | passes | SO5 (`make fourstate`) |
+| Hand-off views and checks | views built, port budgets, pins | built from E7's final database; budgets, pins and scan description pass | SO5 (`make handoff`) |
 | CI | about 20 minutes | 19 minutes in a clean clone of 1ca2b6e, empty HOME, 8 threads, beside run SO4b | 1ca2b6e |
 
-SO4's verdict is SIGNOFF FAIL: 25 checks passed; slack is open (every
-miss on a pending row); electrical failed on a new miss, one output over
-its capacitance limit (now a pending row); and clocks failed only because
-its two pending rows for clock-pin slew at TT had nothing left under them
-(now removed). The checks that passed: lock, size, design, structure,
-equivalence, placement, bench, coverage, crossings, LVS, gate-level
-simulation, power, DRC, mutants, parasitics, grid, corners, rtl, macros,
-exceptions, constrained, sdc, IR, routing and goals; frozen, antenna,
-rebuilt, levels, faults and record were not applicable (record: this run
-wrote `runs/signoff.csv`). A run of the clocks and electrical checks alone
-with the new pending file (run SO4b, commit 1ca2b6e) passed clocks and
-left electrical open, so SO4's results give SIGNOFF OPEN on this database;
-no full run showed it. Timing through the SRAMs rests on
-their typical-only views and is an estimate, and so are power and IR drop.
+SO5's verdict is SIGNOFF FAIL: 26 checks passed, and slack and electrical
+failed. Of their failed items, 15 are pending rows with nothing left under
+them (slew and capacitance at every corner and mode, setup at SS, hold at
+TT), which this landing removes; the one real miss is hold at FF, which
+has its pending row. So SO5's results give SIGNOFF OPEN on this database;
+no run with the new pending file was made. The checks that passed: lock,
+size, structure, design, equivalence, crossings, LVS, bench, placement,
+coverage, grid, gate-level simulation, DRC, mutants, power, macros,
+parasitics, corners, rtl, IR, exceptions, clocks, constrained, sdc,
+routing and goals; frozen, antenna, rebuilt, levels, faults and record were
+not applicable (record: this run wrote `runs/signoff.csv`). Timing through
+the SRAMs rests on their typical-only views and is an estimate, and so are
+power and IR drop.
 
 Open items (rows of [signoff/pending](signoff/pending)):
 
-- Setup at SS, -11.9 ps: `showing_head` into the parser's packet state and
-  `pkt_header[65]` into the splitter's head gate.
-- Hold at FF, -8.4 ps, and at TT, -1.8 ps, in both modes: scan stages from
-  the vault-switch output registers into staging words of quadrant 2, and
-  `entry_write_data` into the tracking free list. Hold at SS is met.
-- Data slew over 320 ps (492.9 ps at SS on 22 pins, 341.5 ps at FF on 20)
-  and one output over its capacitance limit: a chain of wire buffers that
-  the ECO's `repair_design` put on one long net, and the `scan_en`
-  distribution to the word gates of quadrant 3.
-- All three have one cause in the ECO (record E6): its repair times the
-  nets that it creates or changes with wire-load models (EST-0027), since
-  the session reads the extracted SPEF for the old nets and has no estimate
-  for new ones. It met setup at +3.5 ps and hold at +2.2 ps on that
-  estimate, and the routed result reads -11.9 and -8.4 ps.
-- Clock-tree slew, 60.1 ps at SS on one leaf pin, by 0.1 ps. Skew (68.8 ps)
-  and insertion (343.3 ps) meet their limits.
+- Hold at FF, -7.4 ps on 19 endpoints, in both modes: scan stages from the
+  vault-switch output registers into staging words of quadrant 2. The ECO
+  moved the trunk driver `clkbuf_4_2_0_clock_root_regs` to mend its slew
+  and timed its nets on their old extraction, and routed, those registers
+  are clocked 10.9 ps earlier than it had timed them (record E7). Hold at
+  TT meets by 1.2 ps on the same kind of path.
+- The fix is committed (a4c0426) and not yet signed off: a second ECO round
+  (`make eco2`, taken by `make FINISH_FROM=5_6_eco2`) on the routed result
+  of the first, on its own extraction, with no tree driver moved. Its edits
+  on E7's database change 82 cells and 261 nets and end at +6.2 ps setup
+  (SS) and +6.0 ps hold (FF) on the estimate (record E7). Since the ECO
+  scripts changed, `make` runs the first round again before it.
 - Placed utilisation 53.05% against 52% +/- 1 (`make targets`): the push
-  registers added 212 flops to the frozen outline.
+  registers added 212 flops to the frozen outline. It needs a new placement
+  run.
 - Router memory: 46.1 GB for the full route (R4) and 47.8 GB for the ECO's
-  route (E6), on 8 threads. The router keeps each batch of workers until the
+  route (E7), on 8 threads. The router keeps each batch of workers until the
   batch ends, and the ECO's first pass reworks the whole die, so both
   follow the die's area; on this 48 GB machine E5's route used swap.
-- The ECO route of E6 was given the four pins without access points that
-  E5 had met (record E6); the make rule finds them itself, in up to three
-  route sessions.
-- Release 1.0 (a `make signoff` from a clean checkout) was not run, and no
-  capture mode is signed off.
+- A full run from a clean checkout takes longer than one working day on
+  this machine (route about 113 minutes, each ECO round about 100 with its
+  retried route sessions, sign-off about 65), so release 1.0 (a `make
+  signoff` from a clean checkout) was not run, and no capture mode is
+  signed off.
 
 Listed miss of the testbench, not among the CI runs (a failing run there
 would stop every landing): `+test=workload +seed=N` accepts 99.98 to
@@ -103,12 +99,13 @@ would stop every landing): `+test=workload +seed=N` accepts 99.98 to
 tokens after a burst of blocks into one quadrant filled its command staging
 FIFO. `+test=regs` passes on seeds 1 to 20.
 
-Closed since run SO3: the ECO stage routes its change in sessions of its
-own, which start again from the edits when a pin has no access point (E5
-tried again in one session and kept 5,581 violations); the ECO mends tree
-nets that extraction reads over 55 ps (tree slew 70.8 to 60.1 ps, and
-sign-off's clock-pin slew at TT meets its limit in SO4); `make targets` counts the
-endpoint delay cells as hold buffers.
+Closed since run SO4: the ECO times the nets that it creates or changes on
+the placement estimate, with the route's extraction read over it for the
+rest (no EST-0027); it splits the nets whose loads stay over the slew limit
+at SS or FF after `repair_design`; it gives a delay cell to each hold
+endpoint that `repair_timing` leaves; and the make rule's route sessions
+found the four pins without access points themselves (E7). Setup, data
+slew, capacitance, hold at TT and clock-tree slew now meet their limits.
 
 The runs are recorded in [runs/](runs/) with excerpts in
 [runs/reports/](runs/reports/).
@@ -129,7 +126,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports |
 | `make ci-place` | the flow through global placement with its own checks |
 | `make check-floorplan` | holds a placed database to the floorplan and scan targets |
-| `make gds` | clock tree, routing, fill and GDS (`FINISH_FROM=5_5_eco` takes the ECO) |
+| `make gds` | clock tree, routing, the ECO, fill and GDS (`FINISH_FROM=5_6_eco2` adds the ECO's second round, `FINISH_FROM=5_4_route` leaves the ECO out) |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, func and shift SDCs, a Liberty model for SS, TT and FF (each in its own session), netlist, SPEF, scan description, clock report by sink class and pin map, with the port-budget check and the LEF and GDS pin check |
 | `make handoff-budgets-test`, `make handoff-pins-test`, `make handoff-scan-test` | the hand-off checks on bad inputs, which they must reject |
 | `make prove-checker`, `make prove-checker-test` | SBY proof (smtbmc z3) that a retry marker never takes a group position but the oldest; the test variant must fail on a checker without the lane rotation |
