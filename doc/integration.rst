@@ -13,11 +13,11 @@ function, clocks and resets in *Scilla-RQD specification*. These notes give
 what the die and the neighbours must provide and what the hand-off views
 contain. Every figure that comes from the layout names its run. The final
 database is the route of run R4 (RTL of commit 5e6fa21), repaired by the
-ECO stage of commit fcf7984 and routed again to 0 violations as run E6.
-Its sign-off run is SO4 at commit fcf7984, and the views were built from
-it, so their figures name SO4. Each topic keeps its layout figures in a
+ECO stage of commit 14744f4 and routed again to 0 violations as run E7.
+Its sign-off run is SO5 at commit 14744f4, and the views were built from
+it, so their figures name SO5. Each topic keeps its layout figures in a
 table of its own, so that a later run replaces rows. A row that the views
-of run SO4 do not cover names the run that gave it (SO3 with the route of
+of run SO5 do not cover names the run that gave it (SO3 with the route of
 run R4 finished without the ECO, or SO1 at commit 8aa1edf). The block is
 not signed off, and its misses are listed under `Open items`_.
 
@@ -35,14 +35,14 @@ facing the link layer. Coordinates count from the die's lower left corner.
      - Run
    * - Die (the abstract's outline)
      - 458.244 x 117.720 um, 53,944 um2
-     - SO4
+     - SO5
    * - Core
      - 453.924 x 113.400 um, 2.16 um inside every die edge; rows of 0.27 um
        and sites of 0.054 um
      - fixed at RTL freeze
    * - Signal layers
      - M1 to M7, all obstructed over the whole outline
-     - SO4
+     - SO5
 
 Pins
 ----
@@ -65,26 +65,26 @@ edges and south to north on the east and west edges.
    * - ``lnk_flit[127:0]``, then ``lnk_marker[0]``
      - 2.556, 102.732
      - 0.772
-     - SO4
+     - SO5
    * - ``lnk_flit[255:128]``, then ``lnk_marker[1]``
      - 103.548, 203.724
      - 0.772
-     - SO4
+     - SO5
    * - ``lnk_flit[383:256]``, then ``lnk_marker[2]``, split around the
        controls (a gap from 224.556 to 233.676)
      - 204.492, 304.720
      - 0.772
-     - SO4
+     - SO5
    * - controls: ``rst_n``, ``lnk_valid``, ``lnk_token``,
        ``lnk_retry_req``, ``lnk_retry_seq[5:0]``, ``clk`` (at 229.136, on
        M7), ``lnk_retry_seq[7:6]``, ``lnk_ack_seq[7:0]``
      - 225.132, 233.104
      - about 0.4
-     - SO4
+     - SO5
    * - ``lnk_flit[511:384]``, then ``lnk_marker[3]``
      - 305.484, 405.708
      - 0.772
-     - SO4
+     - SO5
 
 .. list-table:: South edge, vault switch, positions in x
    :header-rows: 1
@@ -98,7 +98,7 @@ edges and south to north on the east and west edges.
      - N = 0: 2.316, 102.992; N = 1: 103.308, 203.984; N = 2: 204.300,
        304.976; N = 3: 305.244, 405.904
      - 0.308 (``vs_q1_cmd`` 0.316)
-     - SO4
+     - SO5
 
 .. list-table:: East edge, tracking read port and register port, positions in y
    :header-rows: 1
@@ -112,13 +112,13 @@ edges and south to north on the east and west edges.
        ``trk_rd_release``, ``trk_rd_valid``
      - 2.316, 90.828
      - 0.29 to 0.32
-     - SO4
+     - SO5
    * - ``reg_ack``, ``reg_addr``, ``reg_clk`` (at 96.012, on M4),
        ``reg_rdata``, ``reg_req``, ``reg_rst_n``, ``reg_wdata``,
        ``reg_write``
      - 91.088, 115.408
      - 0.29 to 0.32
-     - SO4
+     - SO5
 
 .. list-table:: West edge, test, positions in y
    :header-rows: 1
@@ -130,12 +130,12 @@ edges and south to north on the east and west edges.
    * - ``test_mode`` (M4), ``scan_en`` (M6)
      - 3.756, 6.864
      -
-     - SO4
+     - SO5
    * - ``scan_in[i]`` on M4 and ``scan_out[i]`` on M6 beside it, for i = 0
        to 16
      - 10.044, 114.000
      - 6.27 to 6.29 from chain to chain
-     - SO4
+     - SO5
 
 Keep-outs and power grid
 ------------------------
@@ -173,13 +173,13 @@ its own share of that grid, and its supply pins are its M9 straps.
        4.96 + 21.6k and x = 2.888 to 446.232, VDD from y = 5.36 + 21.6k to
        6.96 + 21.6k and x = 3.544 to 446.888, k = 0 to 5
      - 1.6 at 21.6 per net
-     - SO4
+     - SO5
    * - M9
      - vertical straps, the supply pins: VSS from x = 3.36 + 21.6k to
        4.96 + 21.6k, VDD from 5.36 + 21.6k to 6.96 + 21.6k, k = 0 to 20,
        each from y = 2.151 to 115.569
      - 1.6 at 21.6 per net
-     - SO4
+     - SO5
 
 The die's M9 straps join the block on its pins. The block's M8 straps are not
 in the abstract, so any M8 strap of the die that crosses the outline must lie
@@ -204,7 +204,7 @@ starts the flow. Each openroad session reads one corner.
    * - GDS
      - ``scilla_rqd.gds``
      - the final stage's GDS with fill, streamed by KLayout from the final
-       DEF; in run SO4 the same file (by SHA-256) as the final GDS that the
+       DEF; in run SO5 the same file (by SHA-256) as the final GDS that the
        sign-off configuration names
      -
    * - Abstract LEF
@@ -257,7 +257,7 @@ has ``make handoff-scan-test``):
   block's flat timing at the same corner (section `Timing models`_).
 * ``scilla_rqd_pins.txt`` reads the abstract and the GDS in KLayout and
   checks the outline and every pin's layer, shape, place and label against
-  the final database. In run SO4 all 2,303 pin shapes of the 2,263 ports
+  the final database. In run SO5 all 2,303 pin shapes of the 2,263 ports
   match in both views.
 
 Timing models
@@ -303,7 +303,7 @@ Every port meets its budget on every model. The table gives each group's
 worst slack on the model and in the block's flat timing with the derates and
 drivers as signed off, at the setup corner and for hold at the fast corner.
 At every corner the model agrees with flat timing taken without derates and
-drivers to within 0.1 ps at the inputs and 11.6 ps at the outputs (run SO4),
+drivers to within 0.1 ps at the inputs and 11.6 ps at the outputs (run SO5),
 and the check allows 15 ps. The difference to the signed-off flat timing is
 what the model leaves out, and the die must cover it with its own derates.
 
@@ -315,45 +315,45 @@ what the model leaves out, and the die must cover it with its own derates.
      - Hold at FF, model / signed off (ps)
      - Run
    * - ``lnk_*`` inputs
-     - 365.1 / 318.3
-     - 28.1 / 8.6
-     - SO4
+     - 363.7 / 316.9
+     - 28.1 / 8.2
+     - SO5
    * - ``lnk_*`` outputs
-     - 273.8 / 263.3
-     - no model arc / 36.9
-     - SO4
+     - 275.0 / 264.6
+     - no model arc / 36.6
+     - SO5
    * - ``vs_*`` inputs
-     - 307.5 / 247.3
+     - 305.4 / 245.1
      - 30.0 / 8.7
-     - SO4
+     - SO5
    * - ``vs_*`` outputs
-     - 281.6 / 264.1
-     - no model arc / 32.5
-     - SO4
+     - 281.8 / 264.3
+     - no model arc / 32.4
+     - SO5
    * - ``trk_*`` inputs
-     - 275.6 / 228.9
-     - 25.4 / 4.3
-     - SO4
+     - 260.2 / 210.5
+     - 29.5 / 7.5
+     - SO5
    * - ``trk_*`` outputs
-     - 236.0 / 233.0
-     - no model arc / 39.5
-     - SO4
+     - 239.9 / 237.0
+     - no model arc / 40.0
+     - SO5
    * - ``reg_*`` inputs
      - 5,840.9 / 5,811.8
      - 15.3 / 12.1
-     - SO4
+     - SO5
    * - ``reg_*`` outputs
      - 5,814.6 / 5,811.9
-     - no model arc / 43.3
-     - SO4
+     - no model arc / 43.2
+     - SO5
    * - ``scan_in``
-     - 299.0 / 253.2
+     - 297.8 / 252.2
      - 28.5 / 5.5
-     - SO4
+     - SO5
    * - ``scan_out``
-     - 292.4 / 295.7
+     - 293.5 / 296.9
      - no model arc / 47.1
-     - SO4
+     - SO5
 
 The models carry only the latest clock-to-output of each output, so hold at
 a neighbour's inputs must be taken from the flat figures above, or from
@@ -380,20 +380,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 304.3
-     - 274.5, 343.3
-     - 68.8
-     - SO4
+     - 303.9
+     - 273.8, 343.1
+     - 69.4
+     - SO5
    * - TT
-     - 242.3
-     - 220.6, 275.5
-     - 54.9
-     - SO4
+     - 241.9
+     - 219.8, 275.3
+     - 55.4
+     - SO5
    * - FF
-     - 210.4
-     - 194.1, 240.8
-     - 46.7
-     - SO4
+     - 210.0
+     - 193.4, 240.5
+     - 47.1
+     - SO5
 
 .. list-table:: ``clk`` at SS by sink class
    :header-rows: 1
@@ -406,22 +406,22 @@ same.
      - Run
    * - registers on the free tree
      - 6,866
-     - 297.8
-     - 274.5, 319.2
-     - 44.7
-     - SO4
+     - 297.2
+     - 273.8, 319.2
+     - 45.4
+     - SO5
    * - gated registers
      - 26,611
-     - 306.0
-     - 287.9, 343.3
-     - 55.4
-     - SO4
+     - 305.7
+     - 288.0, 343.1
+     - 55.1
+     - SO5
    * - SRAM clock pins (estimate)
      - 48
-     - 291.2
-     - 279.1, 322.0
-     - 42.9
-     - SO4
+     - 290.8
+     - 278.3, 321.5
+     - 43.1
+     - SO5
 
 .. list-table:: ``reg_clk``, all 85 sinks
    :header-rows: 1
@@ -435,17 +435,17 @@ same.
      - 96.9
      - 86.8, 99.1
      - 12.3
-     - SO4
+     - SO5
    * - TT
      - 72.7
      - 65.1, 74.5
      - 9.4
-     - SO4
+     - SO5
    * - FF
      - 60.7
      - 54.4, 62.2
      - 7.8
-     - SO4
+     - SO5
 
 .. list-table:: ``reg_clk`` at SS by sink class
    :header-rows: 1
@@ -458,25 +458,25 @@ same.
      - Run
    * - registers on the free tree
      - 6
-     - 86.9
+     - 86.8
      - 86.8, 86.9
      - 0.1
-     - SO4
+     - SO5
    * - gated registers
      - 79
      - 97.6
      - 92.2, 99.1
      - 6.9
-     - SO4
+     - SO5
 
 The gate balance works for each clock on its own, so the ``reg_clk`` gates
 carry none of the delay buffers of the ``clk`` tree, and the gated registers
-of ``reg_clk`` arrive about 10 ps after its free-running ones (run SO4).
+of ``reg_clk`` arrive about 11 ps after its free-running ones (run SO5).
 
 The clock report gives every class at every corner and mode. The limits are
 80 ps of skew over all sinks of a clock, 350 ps of insertion at every sink
 and 60 ps of slew at every tree pin. The models' insertion arcs are taken
-without the derates and drivers (``clk`` 253.5 to 358.9 ps at SS, run SO4).
+without the derates and drivers (``clk`` 252.8 to 358.5 ps at SS, run SO5).
 
 Resets
 ------
@@ -619,7 +619,7 @@ Scan
 
 The 17 chains never mix clocks. Every register is on a chain except the two
 stages of each of the five synchronizers (10 flops), which leaves 33,552
-scan cells in run SO4. Every stage is the kit's ``SDFHx1``, whose only output
+scan cells in run SO5. Every stage is the kit's ``SDFHx1``, whose only output
 is inverted, so ``scan_out`` shows the complement of what entered
 ``scan_in`` when the chain's length is odd. The order of every chain is in
 the scan description.
@@ -636,12 +636,12 @@ the scan description.
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
      - 2,091 (chain 0) or 2,092
-     - SO4
+     - SO5
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 81
-     - SO4
+     - SO5
 
 .. list-table:: Protocol
    :header-rows: 1
@@ -666,7 +666,7 @@ the scan description.
 while both clocks are stopped. ``test_mode`` takes the resets past their
 synchronizers to the pins. In shift every scan port has a budget of 4.0 ns
 in the 10 ns period. A shift simulation of the final netlist passed through
-all 17 chains (2,334 cycles, run SO1).
+all 17 chains (2,348 cycles, run SO5).
 
 Power and IR drop
 -----------------
@@ -685,17 +685,17 @@ rail, and the die grid's drop up to those pins adds to it.
      - Budget
      - Run
    * - Power at TT, func
-     - 232.3 mW (estimate)
+     - 232.4 mW (estimate)
      -
-     - SO4
+     - SO5
    * - IR drop, VDD
      - 2.17% (15.2 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO4
+     - SO5
    * - IR drop, VSS
      - 1.85% (12.9 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO4
+     - SO5
 
 Estimates
 ---------
@@ -722,45 +722,21 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Setup at SS, func. The parser's packet state from ``showing_head``,
-       and ``pkt_header[65]`` into the enable of the splitter's head gate.
-       The ECO's setup repair met them at +3.5 ps on its estimate, which
-       times the nets that it changes with wire-load models, and the new
-       routes took that margin back.
-     - -11.9 ps, 15 of 107,299 endpoints (-0.099 ns in all)
-     - SO4, E6
-   * - Hold at FF and TT, func and shift. Scan stages from the vault-switch
+   * - Hold at FF, func and shift. Scan stages from the vault-switch
        output registers (``vs_q1_data``, ``vs_q2_data``) into staging words
-       of quadrant 2, and ``entry_write_data`` into the tracking free list.
-       The ECO's 691 hold buffers left +2.2 ps on its estimate, which times
-       new nets with wire-load models. Hold at SS is met (+5.7 ps).
-     - -8.4 ps at FF, 21 of 71,274 endpoints (-0.097 ns in all); -1.8 ps
-       at TT, 1 endpoint
-     - SO4, E6
-   * - Clock-tree slew at SS, clock report, func and shift. One leaf net of
-       12 registers, whose slew is set by its wire. The ECO sized its buffer
-       up one step (BUFx12 to BUFx16f), which gained 1.8 ps. TT and FF meet
-       the limit.
-     - 60.1 ps against 60 ps at ``vs_q2_data[114]$_DFF_P_/CLK`` (1 tree
-       pin); 56.8 ps at TT, 55.6 ps at FF
-     - SO4, E6
-   * - Data slew at every corner, func and shift. A chain of wire buffers
-       (``wire52853`` to ``wire52858``) that the ECO's ``repair_design`` put
-       on one long net on its wire-load estimate reads 380 to 493 ps once
-       routed. The rest is the ``scan_en`` distribution to the word gates of
-       quadrant 3.
-     - 492.9 ps against 320 ps at SS (22 pins), 337.0 ps at TT (9),
-       341.5 ps at FF (20)
-     - SO4, E6
-   * - Output capacitance at every corner, func and shift. ``wire52854`` of
-       the chain above drives more than its limit.
-     - 25.6 fF against 23.04 fF at ``wire52854/Y`` at SS, 25.7 fF at TT and
-       FF (1 pin)
-     - SO4, E6
+       of quadrant 2. On the worst path the launch clock arrives 10.9 ps
+       earlier than the ECO timed it, because the ECO moved the trunk
+       driver ``clkbuf_4_2_0_clock_root_regs`` and timed its nets on their
+       old extraction. A second ECO round (``make eco2``, commit a4c0426),
+       which moves no tree driver, is committed but not yet routed and
+       signed off. Hold is met at TT (+1.2 ps) and SS (+17.6 ps).
+     - -7.4 ps, 19 of 71,274 endpoints (-0.070 ns in all)
+     - SO5, E7
    * - Placed utilisation. The push registers of the four queues and the
-       registered consume added 212 flops to the frozen outline.
+       registered consume added 212 flops to the frozen outline, and a new
+       placement run is needed.
      - 53.05% against 52% +/- 1
-     - P7, SO4
+     - P7, SO5
    * - The router's peak memory is over its limit of 40 GB. The peak is the
        working set of the largest batch of workers, and another allocator
        did not lower it.
@@ -769,11 +745,11 @@ Open items
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
      - up to 60.2 ps at the inputs and 17.5 ps at the outputs, at SS
-     - SO4
+     - SO5
    * - The models give only the latest clock-to-output, and ``VDD`` and
        ``VSS`` as inputs without arcs
      -
-     - SO4
+     - SO5
    * - No capture mode is signed off: the timing modes are func
        (``scan_en`` and ``test_mode`` low) and shift (both high)
      -
