@@ -728,8 +728,11 @@ Open items
        earlier than the ECO timed it, because the ECO moved the trunk
        driver ``clkbuf_4_2_0_clock_root_regs`` and timed its nets on their
        old extraction. A second ECO round (``make eco2``, commit a4c0426),
-       which moves no tree driver, is committed but not yet routed and
-       signed off. Hold is met at TT (+1.2 ps) and SS (+17.6 ps).
+       which moves no tree driver, is committed and not signed off. Run
+       E8 routed it in a scratch folder: hold at FF met (+2.4 ps) and
+       setup at SS missed by 4.2 ps on the splitter's head gate, in the
+       flow's final report. Hold is met at TT (+1.2 ps) and SS (+17.6 ps)
+       on E7's database.
      - -7.4 ps, 19 of 71,274 endpoints (-0.070 ns in all)
      - SO5, E7
    * - Placed utilisation. The push registers of the four queues and the

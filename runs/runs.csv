@@ -37,3 +37,4 @@ SO4,2026-12-25,fcf7984,full sign-off on the ECO of E6 (SIGNOFF FAIL: capacitance
 SO4b,2026-12-25,1ca2b6e,sign-off checks clocks and electrical alone with the pending file of SO4 (clocks pass; electrical open),-11.9,,-8.4 (FF),,,,,so4_signoff.rst,2288,
 E7,2026-12-25,14744f4,ECO on the route of R4 with the placement estimate under the extraction; load-slew buffers and endpoint delay cells; route in three sessions by the make rule (0 violations),+3.3,0,-7.4 (FF),,0,24151.1,141376,e7_eco.rst,5956,47815
 SO5,2026-12-25,14744f4,full sign-off on the ECO of E7 (SIGNOFF FAIL: 15 pending rows with nothing left under them; hold at FF the one miss),+3.3,0,-7.4 (FF),0 (G4),0 (routing and DRC deck),24151.1,141376,so5_signoff.rst,3863,17720
+E8,2026-12-26,a4c0426,second ECO round on the routed result of E7 in a scratch folder (not the final database; not signed off): hold met at FF (+2.4); setup at SS -4.2 on 2 endpoints after one pin swap,-4.2,-7.6,+2.4 (FF),,0,24157.1,141458,e8_eco.rst,4190,47773

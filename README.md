@@ -73,12 +73,15 @@ Open items (rows of [signoff/pending](signoff/pending)):
   and timed its nets on their old extraction, and routed, those registers
   are clocked 10.9 ps earlier than it had timed them (record E7). Hold at
   TT meets by 1.2 ps on the same kind of path.
-- The fix is committed (a4c0426) and not yet signed off: a second ECO round
+- The fix is committed (a4c0426) and not signed off: a second ECO round
   (`make eco2`, taken by `make FINISH_FROM=5_6_eco2`) on the routed result
-  of the first, on its own extraction, with no tree driver moved. Its edits
-  on E7's database change 82 cells and 261 nets and end at +6.2 ps setup
-  (SS) and +6.0 ps hold (FF) on the estimate (record E7). Since the ECO
-  scripts changed, `make` runs the first round again before it.
+  of the first, on its own extraction, with no tree driver moved. Run E8
+  ran it on E7's database in a scratch folder (record E8): 82 cells and 261
+  nets, routed to 0 violations. The flow's final report of E8 meets hold at
+  FF (+2.4 ps) and misses setup at SS by 4.2 ps on 2 endpoints, the head
+  gate's path, which a pin swap of that round took to +6.2 ps on the
+  estimate and its new routes made 7.1 ps slower. Since the ECO scripts
+  changed, `make` runs the first round again before the second.
 - Placed utilisation 53.05% against 52% +/- 1 (`make targets`): the push
   registers added 212 flops to the frozen outline. It needs a new placement
   run.
