@@ -49,7 +49,7 @@ final database is E7's, and `signoff run` judged it (run SO5, commit
 | Scan shift, 17 chains | every chain | all 17 pass | SO5 (`make scan-shift`) |
 | Four-state reset simulation | no unknown control output | passes | SO5 (`make fourstate`) |
 | Hand-off views and checks | views built, port budgets, pins | built from E7's final database; budgets, pins and scan description pass | SO5 (`make handoff`) |
-| CI | about 20 minutes | 19 minutes in a clean clone of 1ca2b6e, empty HOME, 8 threads, beside run SO4b | 1ca2b6e |
+| CI | about 20 minutes | 19 minutes (1,113 s) in a clean clone of 0c190a3, empty HOME, 8 threads, nothing beside it | 0c190a3 |
 
 SO5's verdict is SIGNOFF FAIL: 26 checks passed, and slack and electrical
 failed. Of their failed items, 15 are pending rows with nothing left under
