@@ -25,6 +25,12 @@ set eco_from [env_or ECO_FROM 5_4_route]
 set eco_to [env_or ECO_TO 5_5_eco]
 set eco_name [env_or ECO_NAME eco]
 set eco_clock_moves [env_or ECO_CLOCK_MOVES 1]
+# the margin to which setup is repaired in this round; the hold repair keeps eco_setup_margin of setup
+# slack in every round. In run E8 the second round repaired the splitter's head-gate path from +3.3 ps
+# (met on extraction) to +6.2 ps on the estimate by a pin swap, and the new routes of the swapped
+# cell's nets read -4.2 ps: a path that extraction meets is left to its routes, and the second round
+# (make eco2) repairs setup only where it fails
+set eco_setup_repair_margin [env_or ECO_SETUP_MARGIN $eco_setup_margin]
 open_corners $flow_dir/$eco_from.odb
 set block [ord::get_db_block]
 
@@ -223,8 +229,9 @@ proc mend_hold {} {
 # its estimate, which the new routes of the changed nets can take back
 repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -max_utilization $repair_utilisation
 mend_load_slew
-set setup_margin $eco_setup_margin
+set setup_margin $eco_setup_repair_margin
 repair_setup
+set setup_margin $eco_setup_margin
 set hold_margin $eco_hold_margin
 repair_hold
 mend_hold

@@ -12,10 +12,23 @@ open_corners $flow_dir/${eco_to}_grt.odb
 set block [ord::get_db_block]
 set pins_file $flow_dir/${eco_to}_pins.txt
 
-set pins {}
+# pins that met DRT-1231 in every ECO route so far, in both rounds, on nets that the edits had not
+# touched (runs E7 and E8; E8's second round met the first two again after E7 had routed them anew):
+# their nets are routed again from the first session, which saves a failed session of 14 to 23 min
+# each time. A pin that a session still finds is added after them, as before
+set pins {
+  {g_quad\[3\].u_queue.g_residue\[0\].g_position\[2\].g_row\[1\].word\[7\]$_DFF_P_/SE}
+  {g_quad\[3\].u_queue.g_residue\[2\].g_position\[1\].g_row\[3\].word\[3\]$_DFF_P_/SE}
+  {g_quad\[1\].u_queue.g_item\[0\].g_row\[1\].entry\[33\]$_DFF_P_/SE}
+  {g_quad\[3\].u_queue.g_residue\[0\].g_position\[0\].g_row\[1\].word\[44\]$_DFF_P_/D}
+}
 if {[file exists $pins_file]} {
   set handle [open $pins_file]
-  set pins [split [string trim [read $handle]] "\n"]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
   close $handle
 }
 if {[llength $pins]} {

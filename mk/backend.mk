@@ -66,15 +66,18 @@ $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
 # ECO: what the extracted routes leave of setup, hold and slew, mended and routed again
 $(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
 		flow/eco_route.tcl FORCE
-	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 
 # the route of the edits runs in sessions of their own: one that meets a pin without an access point
 # names it in <stage>_pins.txt and ends with exit code 3, and the next strips that pin's net too.
-# eco_round: routed stage to start from, stage to write, report name, tree drivers may move (1 or 0)
+# eco_round: routed stage to start from, stage to write, report name, tree drivers may move (1 or 0),
+# margin in ps to which setup is repaired (flow/eco.tcl)
 ECO_ROUTE_ATTEMPTS ?= 5
+ECO_SETUP_MARGIN ?= 6
+ECO2_SETUP_MARGIN ?= 0
 define eco_round
 	$(call run,extract_$(3),$(1)_extract.log,EXTRACT_DB=$(FLOW_DIR)/$(1).odb EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef $(ROUTER) flow/extract.tcl)
-	$(call run,$(3),$(2).log,ECO_FROM=$(1) ECO_TO=$(2) ECO_NAME=$(3) ECO_CLOCK_MOVES=$(4) $(ROUTER) flow/eco.tcl)
+	$(call run,$(3),$(2).log,ECO_FROM=$(1) ECO_TO=$(2) ECO_NAME=$(3) ECO_CLOCK_MOVES=$(4) ECO_SETUP_MARGIN=$(5) $(ROUTER) flow/eco.tcl)
 	@grep '^eco:' $(LOGS)/$(2).log
 	@rm -f $(FLOW_DIR)/$(2)_pins.txt
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
@@ -91,20 +94,21 @@ define eco_round
 endef
 
 $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
-	$(call eco_round,5_4_route,5_5_eco,eco,1)
+	$(call eco_round,5_4_route,5_5_eco,eco,1,$(ECO_SETUP_MARGIN))
 
 # a second round on the routed result of the first, on its own extraction, with no tree driver moved:
 # run E7's first round moved two trunk drivers, timed their nets on the old extraction, and left hold
-# at -7.4 ps at FF where it had seen +4.5. The finish stage takes it with FINISH_FROM=5_6_eco2
+# at -7.4 ps at FF where it had seen +4.5. It repairs setup only where it fails (run E8), and the finish
+# stage takes it
 $(FLOW_DIR)/stamps/eco2.sha: $(FLOW_DIR)/5_5_eco.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
 		flow/eco_route.tcl FORCE
-	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 
 $(FLOW_DIR)/5_6_eco2.odb: $(FLOW_DIR)/stamps/eco2.sha
-	$(call eco_round,5_5_eco,5_6_eco2,eco2,0)
+	$(call eco_round,5_5_eco,5_6_eco2,eco2,0,$(ECO2_SETUP_MARGIN))
 
 # fill, hand-off views and final timing, from the ECO's database
-FINISH_FROM ?= 5_5_eco
+FINISH_FROM ?= 5_6_eco2
 $(FLOW_DIR)/stamps/finish.sha: $(FLOW_DIR)/$(FINISH_FROM).odb $(BACKEND_COMMON) flow/finish.tcl flow/net_names.tcl FORCE
 	$(call checksum,NUM_THREADS=$(NUM_THREADS) FINISH_FROM=$(FINISH_FROM))
 
