@@ -11,7 +11,7 @@ tree, and is the worst corner's. A record
 
 ``reports/`` holds excerpts of reports, each headed by what wrote it: the
 clock report of the final database and the worst setup and hold path of
-each mode and corner of the full sign-off runs (SO1 to SO5), the ten
+each mode and corner of the full sign-off runs (SO1 to SO6), the ten
 worst setup endpoints at placement and at each step of global route (G3
 and G4), the congestion map of G3, and, from run G1, the clock report on
 the placement estimate, the usage of each routing layer and the worst

@@ -38,3 +38,5 @@ SO4b,2026-12-25,1ca2b6e,sign-off checks clocks and electrical alone with the pen
 E7,2026-12-25,14744f4,ECO on the route of R4 with the placement estimate under the extraction; load-slew buffers and endpoint delay cells; route in three sessions by the make rule (0 violations),+3.3,0,-7.4 (FF),,0,24151.1,141376,e7_eco.rst,5956,47815
 SO5,2026-12-25,14744f4,full sign-off on the ECO of E7 (SIGNOFF FAIL: 15 pending rows with nothing left under them; hold at FF the one miss),+3.3,0,-7.4 (FF),0 (G4),0 (routing and DRC deck),24151.1,141376,so5_signoff.rst,3863,17720
 E8,2026-12-26,a4c0426,second ECO round on the routed result of E7 in a scratch folder (not the final database; not signed off): hold met at FF (+2.4); setup at SS -4.2 on 2 endpoints after one pin swap,-4.2,-7.6,+2.4 (FF),,0,24157.1,141458,e8_eco.rst,4190,47773
+E9,2026-12-26,2781efd,both ECO rounds by make on the route of R4 (round 1 byte-equal to E7 in one route session; round 2 repairs setup only where it fails); 0 violations,+2.8,0,+2.4 (FF),,0,24157.1,141458,e9_eco.rst,7548,47656
+SO6,2026-12-26,2781efd,full sign-off on both ECO rounds of E9 (SIGNOFF FAIL: only the two pending rows for hold at FF with nothing left under them; every check met its limits),+2.8,0,+2.4 (FF),0 (G4),0 (routing and DRC deck),24229.9,143123,so6_signoff.rst,4104,16061
