@@ -10,6 +10,42 @@ foreach tie [list $tie_high_cell $tie_low_cell] {
   set lib_cell [lindex [get_lib_cells */$cell] 0]
   repair_tie_fanout [get_name [get_property $lib_cell library]]/$cell/$pin
 }
+
+# a macro's tied pins share one tie cell for each constant: repair_tie_fanout gives every load its own,
+# and the 1,536 TIEHI cells on the SRAMs' write masks (24 macros, 64 pins each) took 67 um2, which put
+# the placed utilisation of run P7 at 53.05% against 52% +/- 1. The pins stand side by side on the
+# macro's edge, so one short net serves them
+set block [ord::get_db_block]
+set tie_masters [list [lindex $tie_high_cell 0] [lindex $tie_low_cell 0]]
+set merged 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set kept {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $kept $master]} {
+      dict set kept $master $net
+      continue
+    }
+    set tie [$driver getInst]
+    $iterm disconnect
+    $iterm connect [dict get $kept $master]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr merged
+  }
+}
+puts "tie cells: $merged macro pins moved onto their macro's own tie cell for the constant"
 buffer_ports
 
 # buffer_ports passes over inputs held by case analysis, so they get theirs here
