@@ -11,15 +11,20 @@ controls on the west edge.
 The port protocols are specified in *Scilla-RQD interface*, and the
 function, clocks and resets in *Scilla-RQD specification*. These notes give
 what the die and the neighbours must provide and what the hand-off views
-contain. Every figure that comes from the layout names its run. The final
-database is the route of run R4 (RTL of commit 5e6fa21), repaired by the
-ECO stage of commit 14744f4 and routed again to 0 violations as run E7.
-Its sign-off run is SO5 at commit 14744f4, and the views were built from
-it, so their figures name SO5. Each topic keeps its layout figures in a
-table of its own, so that a later run replaces rows. A row that the views
-of run SO5 do not cover names the run that gave it (SO3 with the route of
-run R4 finished without the ECO, or SO1 at commit 8aa1edf). The block is
-not signed off, and its misses are listed under `Open items`_.
+contain. Every figure that comes from the layout names its run. The
+figures of the tables below come from run SO5 at commit 14744f4, whose
+database is the route of run R4 (RTL of commit 5e6fa21) repaired by the
+first ECO round and routed again to 0 violations (run E7); the views were
+built from it. The last finished layout is run E9's (commit 2781efd), which
+adds the second ECO round on E7's routed result (82 cells and 261 nets,
+hold buffers only), and run SO6 judged it: every check of the sign-off
+command met its limits there. Where SO6 changed a figure of these notes,
+`Open items`_ gives it; E9's views were built and their checks passed in
+SO6, and its layout figures by topic (pins, models, clocks) were not
+written into these tables. A row that the views of run SO5 do not cover
+names the run that gave it (SO3 with the route of run R4 finished without
+the ECO, or SO1 at commit 8aa1edf). The block is not signed off, and its
+misses are listed under `Open items`_.
 
 Outline
 -------
@@ -722,29 +727,26 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Hold at FF, func and shift. Scan stages from the vault-switch
-       output registers (``vs_q1_data``, ``vs_q2_data``) into staging words
-       of quadrant 2. On the worst path the launch clock arrives 10.9 ps
-       earlier than the ECO timed it, because the ECO moved the trunk
-       driver ``clkbuf_4_2_0_clock_root_regs`` and timed its nets on their
-       old extraction. A second ECO round (``make eco2``, commit a4c0426),
-       which moves no tree driver, is committed and not signed off. Run
-       E8 routed it in a scratch folder: hold at FF met (+2.4 ps) and
-       setup at SS missed by 4.2 ps on the splitter's head gate, in the
-       flow's final report. Hold is met at TT (+1.2 ps) and SS (+17.6 ps)
-       on E7's database.
-     - -7.4 ps, 19 of 71,274 endpoints (-0.070 ns in all)
-     - SO5, E7
+   * - Hold at FF, func and shift, closed on E9's database by the second
+       ECO round (``make eco2``, commit 2781efd), which moves no tree driver.
+       The figure in the tables above is SO5's (-7.4 ps on 19 endpoints,
+       scan stages into staging words of quadrant 2). SO6 on E9: setup at
+       SS +2.8 ps, hold +2.4 / +12.9 / +22.6 ps at FF / TT / SS, skew of
+       ``clk`` 69.1 / 55.2 / 46.9 ps, insertion 342.8 ps at SS, port skew
+       30.0 ps, 143,123 cells
+     - +2.4 ps at FF (SO6)
+     - SO6, E9
    * - Placed utilisation. The push registers of the four queues and the
-       registered consume added 212 flops to the frozen outline, and a new
-       placement run is needed.
+       registered consume added 212 flops to the frozen outline. The
+       placement of commit d9d3293 (one tie cell per macro and constant)
+       gives 52.91% and has not yet been through the whole flow
      - 53.05% against 52% +/- 1
-     - P7, SO5
+     - P7, SO6; P9
    * - The router's peak memory is over its limit of 40 GB. The peak is the
        working set of the largest batch of workers, and another allocator
        did not lower it.
-     - 46.1 GB on 8 threads
-     - R4
+     - 46.1 GB on 8 threads (R4); 47.7 GB in the first ECO round's route
+     - R4, E9
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
      - up to 60.2 ps at the inputs and 17.5 ps at the outputs, at SS

@@ -42,3 +42,4 @@ E9,2026-12-26,2781efd,both ECO rounds by make on the route of R4 (round 1 byte-e
 SO6,2026-12-26,2781efd,full sign-off on both ECO rounds of E9 (SIGNOFF FAIL: only the two pending rows for hold at FF with nothing left under them; every check met its limits),+2.8,0,+2.4 (FF),0 (G4),0 (routing and DRC deck),24229.9,143123,so6_signoff.rst,4104,16061
 P8,2026-12-26,5e6fa21,detailed placement in a scratch folder: the placer's timing repair kept only below 30% overflow (not taken),-106.5,-19836.8,not judged,0,,21629,118466,p8_placement_utilisation.rst,725,2724
 P9,2026-12-26,5e6fa21,global route with both repair steps (input of detailed route) in a scratch folder from a new placement: one tie cell per macro and constant (placed utilisation 52.91%; not routed),-12.3,-19.9,-16.4 (FF),0,,24090.6,140533,p9_shared_ties.rst,3641,4244
+SO7,2026-12-26,d9d3293,full sign-off on the database of E9 with the pending file of 162bfd7 (stopped before its verdict; no figures),,,,,,,,so6_signoff.rst,,

@@ -85,3 +85,18 @@ description) passes, and so do ``prove-checker``, ``fourstate``,
 check fails on its bad input. ``targets`` fails on the placed utilisation
 only, 53.05% against 52% +/- 1, as the placement is still P7's (records P8
 and P9).
+
+Run SO7 (not completed)
+-----------------------
+
+Run SO7 was ``signoff run signoff/scilla_rqd.toml -j 10 --record`` at
+commit d9d3293 on the same database (E9's, finished from ``5_6_eco2``),
+with the pending file of commit 162bfd7, whose one row is the placed
+utilisation of ``make targets`` (a project script, not a check of the
+command). It was stopped before its verdict when its machine was shut down,
+and E9's databases, which lived in the build folder only, went with it. So
+no verdict exists with the current pending file: the expected one, from
+SO6's results, is SIGNOFF PASS for the command's checks, with the placed
+utilisation still failing in ``make targets``, and that is not a result.
+The full flow has to run again from an empty build folder to give one (run
+F1).

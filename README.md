@@ -9,91 +9,89 @@ tracking table and queues the blocks for the vault switch in four quadrant
 queues. It is a flat ASAP7 block at 1.0 GHz with 24 SRAM macros, taken from
 SystemVerilog to layout by the project's own Yosys and OpenROAD flow.
 
-![placement and power grid of run E7](doc/images/final.png)
+![placement and power grid of run E9](doc/images/final.png)
 
-The picture shows the placed cells of the final layout (run R4's route with
-the ECO of run E7), its 24 SRAM macros by unit on the south edge and at the
-east end, and the M8 and M9 power straps. Signal wires are left out.
+The picture shows the placed cells of the last finished layout (run R4's
+route with both ECO rounds of run E9), its 24 SRAM macros by unit on the
+south edge and at the east end, and the M8 and M9 power straps. Signal
+wires are left out.
 
 ## Status
 
-The design is **not signed off**. The RTL of commit 5e6fa21 went through the
-flow of commit d054ad9 to a clean detailed route (runs S3, P7, C4, G4 and
-R4), and the ECO stage of commit 14744f4 repaired that route on its
-extracted parasitics and routed the change to 0 violations (run E7). The
-final database is E7's, and `signoff run` judged it (run SO5, commit
-14744f4, `--record`). Every miss is below and in
-[signoff/pending](signoff/pending).
+The design is **not signed off**. The last finished layout is run E9's: the
+RTL of commit 5e6fa21 through the flow of commit d054ad9 to a clean
+detailed route (runs S3, P7, C4, G4 and R4), then both ECO rounds of commit
+2781efd on that route, each routed again to 0 violations (run E9). Run SO6
+(`signoff run --record`, commit 2781efd) judged it: **every check of the
+command met its limits**, and its verdict was SIGNOFF FAIL only because the
+two pending rows for hold at FF had nothing left under them (removed in
+162bfd7). Of the project's own scripts, all pass but `make targets`, whose
+placed utilisation of 53.05% misses 52% +/- 1. A sign-off with the current
+pending file (run SO7) was stopped before its verdict, and E9's databases
+were lost with the build folder, so no SIGNOFF PASS or OPEN has been given.
+
+Commit d9d3293 changes global placement (one tie cell per macro and
+constant, run P9: 52.91% placed) to close the utilisation. From it `make`
+builds every stage after synthesis again, so E9's figures describe commit
+2781efd, not the head of the branch. Run F1 below is the full flow of the
+head from an empty build folder.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Standard cells after synthesis | about 48,000 (estimate in the requirements) | 113,787 (33,562 flops, 343 clock gates); by unit in the specification, Microarchitecture, Size | S3, 5e6fa21 |
 | Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um, die 458.244 x 117.720 um | P7, 5e6fa21 |
-| Utilisation after placement | 52% +/- 1 | 53.05% (miss) | P7 (`make targets` in SO5) |
-| SLVT share | at most 25% of cells | 8.30% (11,875 of 143,041 cells) | SO5 (`make targets`), 14744f4 |
-| Hold-buffer area | under 10% of cell area | 6.86% (22,780 cells, 1,660.7 of 24,223.9 um2, the endpoint delay cells counted) | SO5 (`make targets`), 14744f4 |
-| Clock skew, all sinks of clk with SRAM pins | 80 ps | 69.4 ps at SS, 55.4 at TT, 47.1 at FF; reg_clk 12.3 ps at SS | SO5 (`make clock-report`, extracted) |
-| Insertion delay | at most 350 ps | 343.1 ps at SS, latest sink | SO5 (`make clock-report`) |
-| Clock-tree slew | 60 ps | 58.7 ps at SS (SO4: 60.1); 54.2 at TT | SO5 (`make clock-report`) |
-| Setup WNS / TNS, SS, func | 0 | +3.3 ps / 0 (SO4: -11.9 / -0.099 ns) | SO5 |
-| Hold WNS, FF / TT / SS, func and shift | 0 | -7.4 (19 endpoints) / +1.2 / +17.6 ps (SO4: -8.4 / -1.8 / +5.7) | SO5 |
-| Data slew | 320 ps | met: 301.1 ps at SS, 277.9 at TT, 286.0 at FF (SO4: 492.9 ps at SS on 22 pins) | SO5 |
-| Output capacitance | Liberty's limit | met: 16.1 fF worst against 23.04 (SO4: one pin over) | SO5 |
-| Detailed-route violations | 0 | 0 (route R4, 10 passes; ECO route E7, 6 passes) | R4, E7 |
-| Router peak memory | under 40 GB | 46.1 GB (R4), 47.8 GB (E7's route), 8 threads | R4, E7 |
-| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO5; the 20 seeds at 5e6fa21 |
-| Power, `test=workload`, TT | | 232.4 mW (SRAMs at their stated figures, 170.8 mW of it in SO4: an estimate) | SO5 |
-| Static IR drop | 3% per rail | VDD 2.17% (15.2 mV), VSS 1.85% (12.9 mV); an estimate, as power | SO5 |
-| Tail flit to first block access | at most 11 cycles | 11 | SO5 |
-| Tracking read | at most 3 cycles | 3 | SO5 |
-| Scan shift, 17 chains | every chain | all 17 pass | SO5 (`make scan-shift`) |
-| Four-state reset simulation | no unknown control output | passes | SO5 (`make fourstate`) |
-| Hand-off views and checks | views built, port budgets, pins | built from E7's final database; budgets, pins and scan description pass | SO5 (`make handoff`) |
+| Utilisation after placement | 52% +/- 1 | 53.05% (miss); 52.91% with the placement of d9d3293 (P9, not routed) | SO6 (`make targets`), 2781efd; P9 |
+| SLVT share | at most 25% of cells | 8.30% | SO6 (`make targets`), 2781efd |
+| Hold-buffer area | under 10% of cell area | 6.88% (the endpoint delay cells counted) | SO6 (`make targets`), 2781efd |
+| Clock skew, all sinks of clk with SRAM pins | 80 ps | 69.1 ps at SS, 55.2 at TT, 46.9 at FF | SO6 (`make clock-report`, extracted), 2781efd |
+| Insertion delay | at most 350 ps | 342.8 ps at SS, latest sink | SO6 (`make clock-report`), 2781efd |
+| Clock-tree slew | 60 ps | 58.7 ps at SS | SO6 (`make clock-report`), 2781efd |
+| Setup WNS / TNS, SS, func | 0 | +2.8 ps / 0 | SO6, 2781efd |
+| Hold WNS, FF / TT / SS, func and shift | 0 | +2.4 / +12.9 / +22.6 ps | SO6, 2781efd |
+| Output setup / hold | 0 | +236.2 ps at SS / +32.4 ps at FF | SO6, 2781efd |
+| Data slew | 320 ps | 301.0 ps at SS, 277.9 at TT, 286.0 at FF | SO6, 2781efd |
+| Output capacitance | Liberty's limit | 16.1 fF worst against 23.04 | SO6, 2781efd |
+| Port skew of clk | 50 ps | 30.0 ps at SS | SO6, 2781efd |
+| Detailed-route violations | 0 | 0 (route R4, 10 passes; ECO routes of E9, 6 passes each) | R4, E9 |
+| Router peak memory | under 40 GB | 46.1 GB (R4), 47.7 and 46.1 GB (E9's two ECO routes), 8 threads (miss) | R4, E9 |
+| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO6; the 20 seeds at 5e6fa21 |
+| Power, `test=workload`, TT | | 232.4 mW (170.8 mW of it in the SRAMs at their stated figures: an estimate) | SO6, 2781efd |
+| Static IR drop | 3% per rail | VDD 2.17%, VSS 1.85%; an estimate, as power | SO6, 2781efd |
+| Cells, cell area after the ECO | | 143,123, 24,229.9 um2 | SO6, 2781efd |
+| Tail flit to first block access | at most 11 cycles | 11 | SO6 |
+| Tracking read | at most 3 cycles | 3 | SO6 |
+| Scan shift, 17 chains | every chain | all 17 pass (2,348 cycles) | SO6 (`make scan-shift`), 2781efd |
+| Four-state reset simulation | no unknown control output | passes | SO6 (`make fourstate`) |
+| Hand-off views and checks | views built, port budgets, pins | built from E9's final database; budgets, pins and scan description pass | SO6 (`make handoff`), 2781efd |
 | CI | about 20 minutes | 19 minutes (1,113 s) in a clean clone of 0c190a3, empty HOME, 8 threads, nothing beside it | 0c190a3 |
 
-SO5's verdict is SIGNOFF FAIL: 26 checks passed, and slack and electrical
-failed. Of their failed items, 15 are pending rows with nothing left under
-them (slew and capacitance at every corner and mode, setup at SS, hold at
-TT), which this landing removes; the one real miss is hold at FF, which
-has its pending row. So SO5's results give SIGNOFF OPEN on this database;
-no run with the new pending file was made. The checks that passed: lock,
-size, structure, design, equivalence, crossings, LVS, bench, placement,
-coverage, grid, gate-level simulation, DRC, mutants, power, macros,
-parasitics, corners, rtl, IR, exceptions, clocks, constrained, sdc,
-routing and goals; frozen, antenna, rebuilt, levels, faults and record were
-not applicable (record: this run wrote `runs/signoff.csv`). Timing through
-the SRAMs rests on their typical-only views and is an estimate, and so are
-power and IR drop.
+SO6's results, by check: lock, size, structure, design, equivalence,
+crossings, LVS, bench, placement, coverage, grid, gate-level simulation,
+DRC, mutants, power, macros, parasitics, corners, rtl, IR, exceptions,
+clocks, constrained, sdc, routing, goals and electrical passed (27); slack
+failed only on the two stale pending rows; frozen, antenna, rebuilt, levels, faults and record
+were not applicable (record: the run wrote `runs/signoff.csv`). Timing
+through the SRAMs rests on their typical-only views and is an estimate, and
+so are power and IR drop. Record: [runs/so6_signoff.rst](runs/so6_signoff.rst).
 
-Open items (rows of [signoff/pending](signoff/pending)):
+Open items:
 
-- Hold at FF, -7.4 ps on 19 endpoints, in both modes: scan stages from the
-  vault-switch output registers into staging words of quadrant 2. The ECO
-  moved the trunk driver `clkbuf_4_2_0_clock_root_regs` to mend its slew
-  and timed its nets on their old extraction, and routed, those registers
-  are clocked 10.9 ps earlier than it had timed them (record E7). Hold at
-  TT meets by 1.2 ps on the same kind of path.
-- The fix is committed (a4c0426) and not signed off: a second ECO round
-  (`make eco2`, taken by `make FINISH_FROM=5_6_eco2`) on the routed result
-  of the first, on its own extraction, with no tree driver moved. Run E8
-  ran it on E7's database in a scratch folder (record E8): 82 cells and 261
-  nets, routed to 0 violations. The flow's final report of E8 meets hold at
-  FF (+2.4 ps) and misses setup at SS by 4.2 ps on 2 endpoints, the head
-  gate's path, which a pin swap of that round took to +6.2 ps on the
-  estimate and its new routes made 7.1 ps slower. Since the ECO scripts
-  changed, `make` runs the first round again before the second.
-- Placed utilisation 53.05% against 52% +/- 1 (`make targets`): the push
-  registers added 212 flops to the frozen outline. It needs a new placement
-  run.
-- Router memory: 46.1 GB for the full route (R4) and 47.8 GB for the ECO's
-  route (E7), on 8 threads. The router keeps each batch of workers until the
-  batch ends, and the ECO's first pass reworks the whole die, so both
-  follow the die's area; on this 48 GB machine E5's route used swap.
-- A full run from a clean checkout takes longer than one working day on
-  this machine (route about 113 minutes, each ECO round about 100 with its
-  retried route sessions, sign-off about 65), so release 1.0 (a `make
-  signoff` from a clean checkout) was not run, and no capture mode is
-  signed off.
+- Placed utilisation (row of [signoff/pending](signoff/pending)): 53.05%
+  on E9's placement. The placement of d9d3293 gives 52.91% and has not yet
+  been through the whole flow (run F1).
+- Router memory: 46.1 GB for the full route (R4) and 47.7 GB for the first
+  ECO round's route (E9), on 8 threads, against 40 GB; the machine has
+  48 GB. The router holds every worker of a batch until the batch ends,
+  and a batch here is a quarter of the die's workers: the batch size is a
+  constant of this router (1,024 workers) and the die holds about 976
+  workers in each quarter at the global router's fixed cell size, so no
+  setting lowers the peak. Each ECO round's first pass reworks the whole
+  die. The routes ran with a swap file made by hand, outside the
+  repository.
+- A full run from an empty build folder takes about six and a half hours
+  on this machine (detailed route about 113 minutes, each ECO round about
+  55, sign-off about 68), so the release run of 1.0 has not been made, and
+  no capture mode is signed off.
 
 Listed miss of the testbench, not among the CI runs (a failing run there
 would stop every landing): `+test=workload +seed=N` accepts 99.98 to
@@ -101,14 +99,6 @@ would stop every landing): `+test=workload +seed=N` accepts 99.98 to
 99.98, first edge without a quad 6537). The parser's group hold stopped the
 tokens after a burst of blocks into one quadrant filled its command staging
 FIFO. `+test=regs` passes on seeds 1 to 20.
-
-Closed since run SO4: the ECO times the nets that it creates or changes on
-the placement estimate, with the route's extraction read over it for the
-rest (no EST-0027); it splits the nets whose loads stay over the slew limit
-at SS or FF after `repair_design`; it gives a delay cell to each hold
-endpoint that `repair_timing` leaves; and the make rule's route sessions
-found the four pins without access points themselves (E7). Setup, data
-slew, capacitance, hold at TT and clock-tree slew now meet their limits.
 
 The runs are recorded in [runs/](runs/) with excerpts in
 [runs/reports/](runs/reports/).
@@ -129,7 +119,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports |
 | `make ci-place` | the flow through global placement with its own checks |
 | `make check-floorplan` | holds a placed database to the floorplan and scan targets |
-| `make gds` | clock tree, routing, the ECO, fill and GDS (`FINISH_FROM=5_6_eco2` adds the ECO's second round, `FINISH_FROM=5_4_route` leaves the ECO out) |
+| `make gds` | clock tree, routing, both ECO rounds, fill and GDS (`FINISH_FROM=5_5_eco` leaves the second ECO round out, `FINISH_FROM=5_4_route` the whole ECO) |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, func and shift SDCs, a Liberty model for SS, TT and FF (each in its own session), netlist, SPEF, scan description, clock report by sink class and pin map, with the port-budget check and the LEF and GDS pin check |
 | `make handoff-budgets-test`, `make handoff-pins-test`, `make handoff-scan-test` | the hand-off checks on bad inputs, which they must reject |
 | `make prove-checker`, `make prove-checker-test` | SBY proof (smtbmc z3) that a retry marker never takes a group position but the oldest; the test variant must fail on a checker without the lane rotation |
