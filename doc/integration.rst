@@ -739,14 +739,22 @@ Open items
    * - Placed utilisation. The push registers of the four queues and the
        registered consume added 212 flops to the frozen outline. The
        placement of commit d9d3293 (one tie cell per macro and constant)
-       gives 52.91% and has not yet been through the whole flow
-     - 53.05% against 52% +/- 1
-     - P7, SO6; P9
+       gives 52.91% and was routed to 0 violations (run R5), but its ECO
+       rounds, finish and sign-off have not been run
+     - 53.05% against 52% +/- 1; 52.91% at d9d3293
+     - P7, SO6; P9, F1
+   * - The ECO's route stops on DRT-1231 (a pin without an access point) at
+       pins whose nets the edits did not touch, and the make rule starts it
+       again with that pin's net stripped; run F1's first round met a new
+       pin in each of three sessions
+     - 16 to 56 minutes a failed session
+     - E10
    * - The router's peak memory is over its limit of 40 GB. The peak is the
        working set of the largest batch of workers, and another allocator
        did not lower it.
      - 46.1 GB on 8 threads (R4); 47.7 GB in the first ECO round's route
-     - R4, E9
+       (E9); 47.8 GB with up to 7.1 GB swapped out (R5)
+     - R4, E9, R5
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
      - up to 60.2 ps at the inputs and 17.5 ps at the outputs, at SS

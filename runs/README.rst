@@ -17,3 +17,7 @@ and G4), the congestion map of G3, and, from run G1, the clock report on
 the placement estimate, the usage of each routing layer and the worst
 paths. ``signoff.csv`` holds the main figures of the last full sign-off
 run, written by ``signoff run --record``.
+
+Run F1 (``f1_full_flow.rst``) is the whole flow of one commit from an empty
+build folder; its detailed route (R5) and first ECO round (E10) have rows
+of their own, and it was stopped in that round's route, before sign-off.

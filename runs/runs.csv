@@ -43,3 +43,6 @@ SO6,2026-12-26,2781efd,full sign-off on both ECO rounds of E9 (SIGNOFF FAIL: onl
 P8,2026-12-26,5e6fa21,detailed placement in a scratch folder: the placer's timing repair kept only below 30% overflow (not taken),-106.5,-19836.8,not judged,0,,21629,118466,p8_placement_utilisation.rst,725,2724
 P9,2026-12-26,5e6fa21,global route with both repair steps (input of detailed route) in a scratch folder from a new placement: one tie cell per macro and constant (placed utilisation 52.91%; not routed),-12.3,-19.9,-16.4 (FF),0,,24090.6,140533,p9_shared_ties.rst,3641,4244
 SO7,2026-12-26,d9d3293,full sign-off on the database of E9 with the pending file of 162bfd7 (stopped before its verdict; no figures),,,,,,,,so6_signoff.rst,,
+F1,2026-12-26,d9d3293,"whole flow from an empty build folder to the input of detailed route (P9 repeated to the digit; placed utilisation 52.91%, met)",-12.3,-19.9,-16.4 (FF),0,,24090.6,140533,f1_full_flow.rst,5189,5710
+R5,2026-12-26,d9d3293,detailed route of F1 (0 violations after 6 passes; hand-made swap file in use),,,,0,0,,,f1_full_flow.rst,7198,47817
+E10,2026-12-26,d9d3293,"first ECO round on the route of R5; its route stopped on DRT-1231 at a new pin in each of 3 sessions (972 s, 1227 s, 3355 s) and the run was stopped before the second round",-32.5 before,-729.8 before,-15.3 (FF) before,,,,,f1_full_flow.rst,6110,47830

@@ -33,8 +33,16 @@ were lost with the build folder, so no SIGNOFF PASS or OPEN has been given.
 Commit d9d3293 changes global placement (one tie cell per macro and
 constant, run P9: 52.91% placed) to close the utilisation. From it `make`
 builds every stage after synthesis again, so E9's figures describe commit
-2781efd, not the head of the branch. Run F1 below is the full flow of the
-head from an empty build folder.
+2781efd, not the head of the branch. Run F1 (commit d9d3293, an empty build
+folder, 8 threads; [runs/f1_full_flow.rst](runs/f1_full_flow.rst)) repeated
+P9's figures to the digit up to the input of detailed route, met the placed
+utilisation (52.91% against 52% +/- 1, `scripts/targets.py`), and routed to
+0 violations (run R5: 7,198 s, 47.8 GB peak, with a swap file made by hand
+in use). The route of its first ECO round then stopped three times on
+DRT-1231, a pin without an access point, each time at a pin that no earlier
+session had met (after 16, 20 and 56 minutes), and the run was stopped
+there: the second ECO round, the finish stage and the sign-off of the head
+were not run, and the head has no final database.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -77,20 +85,34 @@ so are power and IR drop. Record: [runs/so6_signoff.rst](runs/so6_signoff.rst).
 Open items:
 
 - Placed utilisation (row of [signoff/pending](signoff/pending)): 53.05%
-  on E9's placement. The placement of d9d3293 gives 52.91% and has not yet
-  been through the whole flow (run F1).
+  on E9's placement. The placement of d9d3293 meets it (52.91%, runs P9
+  and F1) and has been routed (R5), but not finished and signed off.
+- The ECO's route stops on DRT-1231 at pins whose nets the edits did not
+  touch: the make rule strips the named pin's net and starts the route
+  again, and F1's first round met a new pin in each of three sessions
+  (scan-enable and scan-input pins of the queues' word flops), at a cost of
+  16 to 56 minutes each. After the router's pin access every connected pin
+  has an access point, those three among them, so a check before the route
+  does not find them (record F1).
 - Router memory: 46.1 GB for the full route (R4) and 47.7 GB for the first
   ECO round's route (E9), on 8 threads, against 40 GB; the machine has
-  48 GB. The router holds every worker of a batch until the batch ends,
-  and a batch here is a quarter of the die's workers: the batch size is a
-  constant of this router (1,024 workers) and the die holds about 976
-  workers in each quarter at the global router's fixed cell size, so no
-  setting lowers the peak. Each ECO round's first pass reworks the whole
+  48 GB; F1's route peaked at 47.8 GB with up to 7.1 GB swapped out.
+  The router holds every worker of a batch until the batch ends,
+  and a batch here is a quarter of the die's workers: the router deals its
+  clips of 7 x 7 global-route cells to four interleaved groups and caps a
+  batch at a size that is a constant of the router, not a setting of
+  `detailed_route`. At the global router's fixed cell of 15 track pitches
+  (a grid of 803 x 206 cells of 0.57 um, `DRT-0176` and `DRT-0177`, run
+  F1) the die has 3,450 clips, about 870 to a group, and run R4's memory
+  fell back only at a quarter, a half and three quarters of each pass (record
+  R4), so each group ran as one batch. No setting of this router lowers the
+  peak. Each ECO round's first pass reworks the whole
   die. The routes ran with a swap file made by hand, outside the
   repository.
 - A full run from an empty build folder takes about six and a half hours
-  on this machine (detailed route about 113 minutes, each ECO round about
-  55, sign-off about 68), so the release run of 1.0 has not been made, and
+  on this machine without failed ECO route sessions (to the input of
+  detailed route 87 minutes in F1, detailed route 120, each ECO round about
+  65, sign-off about 68), so the release run of 1.0 has not been made, and
   no capture mode is signed off.
 
 Listed miss of the testbench, not among the CI runs (a failing run there
