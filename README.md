@@ -32,7 +32,7 @@ were lost with the build folder, so no SIGNOFF PASS or OPEN has been given.
 
 Commit d9d3293 changes global placement (one tie cell per macro and
 constant, run P9: 52.91% placed) to close the utilisation. From it `make`
-builds every stage after synthesis again, so E9's figures describe commit
+builds every stage from global placement on again, so E9's figures describe commit
 2781efd, not the head of the branch. Run F1 (commit d9d3293, an empty build
 folder, 8 threads; [runs/f1_full_flow.rst](runs/f1_full_flow.rst)) repeated
 P9's figures to the digit up to the input of detailed route, met the placed
@@ -48,7 +48,7 @@ were not run, and the head has no final database.
 |---|---|---|---|
 | Standard cells after synthesis | about 48,000 (estimate in the requirements) | 113,787 (33,562 flops, 343 clock gates); by unit in the specification, Microarchitecture, Size | S3, 5e6fa21 |
 | Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um, die 458.244 x 117.720 um | P7, 5e6fa21 |
-| Utilisation after placement | 52% +/- 1 | 53.05% (miss); 52.91% with the placement of d9d3293 (P9, not routed) | SO6 (`make targets`), 2781efd; P9 |
+| Utilisation after placement | 52% +/- 1 | 53.05% (miss); 52.91% with the placement of d9d3293 (met; routed in R5, not finished or signed off) | SO6 (`make targets`), 2781efd; F1 (`scripts/targets.py`), d9d3293 |
 | SLVT share | at most 25% of cells | 8.30% | SO6 (`make targets`), 2781efd |
 | Hold-buffer area | under 10% of cell area | 6.88% (the endpoint delay cells counted) | SO6 (`make targets`), 2781efd |
 | Clock skew, all sinks of clk with SRAM pins | 80 ps | 69.1 ps at SS, 55.2 at TT, 46.9 at FF | SO6 (`make clock-report`, extracted), 2781efd |
