@@ -12,16 +12,21 @@ open_corners $flow_dir/${eco_to}_grt.odb
 set block [ord::get_db_block]
 set pins_file $flow_dir/${eco_to}_pins.txt
 
-# pins that met DRT-1231 in every ECO route so far, in both rounds, on nets that the edits had not
-# touched (runs E7 and E8; E8's second round met the first two again after E7 had routed them anew):
-# their nets are routed again from the first session, which saves a failed session of 14 to 23 min
-# each time. A pin that a session still finds is added after them, as before
-set pins {
-  {g_quad\[3\].u_queue.g_residue\[0\].g_position\[2\].g_row\[1\].word\[7\]$_DFF_P_/SE}
-  {g_quad\[3\].u_queue.g_residue\[2\].g_position\[1\].g_row\[3\].word\[3\]$_DFF_P_/SE}
-  {g_quad\[1\].u_queue.g_item\[0\].g_row\[1\].entry\[33\]$_DFF_P_/SE}
-  {g_quad\[3\].u_queue.g_residue\[0\].g_position\[0\].g_row\[1\].word\[44\]$_DFF_P_/D}
+# pins on which an existing wire ends on a GCell edge away from the pin's access points
+# (flow/stale_access.tcl): their nets are routed again from their global routes from the first session.
+# Runs E7, E8 and E10 lost a session of 14 to 56 min to each such pin, one pin a session, and E7 to E9
+# carried a fixed list of four. A pin that a session still finds is added after them, as before
+source flow/stale_access.tcl
+pin_access
+set pins {}
+set stale_nets {}
+foreach item [stale_access_pins $block] {
+  lassign $item net_name pin x y
+  lappend pins $pin
+  lappend stale_nets $net_name
+  puts "eco route: wire end of $net_name on a GCell edge at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um on $pin, away from its access points"
 }
+puts "eco route: [llength $pins] pins on [llength [lsort -unique $stale_nets]] nets with a wire end on a GCell edge away from their access points"
 if {[file exists $pins_file]} {
   set handle [open $pins_file]
   foreach pin [split [string trim [read $handle]] "\n"] {
@@ -43,8 +48,8 @@ if {[llength $pins]} {
     set net [$iterm getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      puts "eco route: [$net getName] routed again for $pin"
     }
-    puts "eco route: [$net getName] routed again for $pin"
   }
   global_route -end_incremental
 }

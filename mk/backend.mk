@@ -65,7 +65,7 @@ $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
 
 # ECO: what the extracted routes leave of setup, hold and slew, mended and routed again
 $(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
-		flow/eco_route.tcl FORCE
+		flow/eco_route.tcl flow/stale_access.tcl FORCE
 	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 
 # the route of the edits runs in sessions of their own: one that meets a pin without an access point
@@ -101,7 +101,7 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 # at -7.4 ps at FF where it had seen +4.5. It repairs setup only where it fails (run E8), and the finish
 # stage takes it
 $(FLOW_DIR)/stamps/eco2.sha: $(FLOW_DIR)/5_5_eco.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
-		flow/eco_route.tcl FORCE
+		flow/eco_route.tcl flow/stale_access.tcl FORCE
 	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 
 $(FLOW_DIR)/5_6_eco2.odb: $(FLOW_DIR)/stamps/eco2.sha
