@@ -176,6 +176,12 @@ session pass in runs E7 to E9. Stripping and routing again every net of
 the round's neighbourhood from its guides would avoid the failures at the
 cost of a larger route, and is not tried yet.
 
+Added after run E11: the conclusion that no check before the route can
+find these pins was wrong. Each of the three has a wire of its net that
+ends on a GCell edge on the pin, with the pin's access points across that
+edge, and a search of the wires after the pin access lists all three
+(``flow/stale_access.tcl``, record E11).
+
 Why the run stopped here
 ------------------------
 
