@@ -11,7 +11,7 @@ tree, and is the worst corner's. A record
 
 ``reports/`` holds excerpts of reports, each headed by what wrote it: the
 clock report of the final database and the worst setup and hold path of
-each mode and corner of the full sign-off runs (SO1 to SO6), the ten
+each mode and corner of the full sign-off runs (SO1 to SO6 and SO8), the ten
 worst setup endpoints at placement and at each step of global route (G3
 and G4), the congestion map of G3, and, from run G1, the clock report on
 the placement estimate, the usage of each routing layer and the worst
@@ -21,3 +21,6 @@ run, written by ``signoff run --record``.
 Run F1 (``f1_full_flow.rst``) is the whole flow of one commit from an empty
 build folder; its detailed route (R5) and first ECO round (E10) have rows
 of their own, and it was stopped in that round's route, before sign-off.
+Run E11 (``e11_eco.rst``) took F1's route through both ECO rounds, the
+finish stage and the GDS, and run SO8 (``so8_signoff.rst``) signed that
+database off.

@@ -46,3 +46,5 @@ SO7,2026-12-26,d9d3293,full sign-off on the database of E9 with the pending file
 F1,2026-12-26,d9d3293,"whole flow from an empty build folder to the input of detailed route (P9 repeated to the digit; placed utilisation 52.91%, met)",-12.3,-19.9,-16.4 (FF),0,,24090.6,140533,f1_full_flow.rst,5189,5710
 R5,2026-12-26,d9d3293,detailed route of F1 (0 violations after 6 passes; hand-made swap file in use),,,,0,0,,,f1_full_flow.rst,7198,47817
 E10,2026-12-26,d9d3293,"first ECO round on the route of R5; its route stopped on DRT-1231 at a new pin in each of 3 sessions (972 s, 1227 s, 3355 s) and the run was stopped before the second round",-32.5 before,-729.8 before,-15.3 (FF) before,,,,,f1_full_flow.rst,6110,47830
+E11,2026-12-26,6a33970,"both ECO rounds by make on the route of R5 (F1), finish and GDS; each ECO route in one session after the search for wire ends on GCell edges (120 and 61 pins); 0 violations",+6.5,0,+2.7 (FF),,0,24180.4,141707,e11_eco.rst,9655,47817
+SO8,2026-12-26,166694c,"full sign-off (signoff run --record) on the final database of E11, beside make handoff and the own scripts: SIGNOFF PASS, 28 checks passed; every own step and its test passed",+6.5,0,+2.7 (FF),0 (F1),0 (routing and DRC deck),24182.7,141707,so8_signoff.rst,4635,14989

@@ -9,111 +9,96 @@ tracking table and queues the blocks for the vault switch in four quadrant
 queues. It is a flat ASAP7 block at 1.0 GHz with 24 SRAM macros, taken from
 SystemVerilog to layout by the project's own Yosys and OpenROAD flow.
 
-![placement and power grid of run E9](doc/images/final.png)
+![placement and power grid of run E11](doc/images/final.png)
 
-The picture shows the placed cells of the last finished layout (run R4's
-route with both ECO rounds of run E9), its 24 SRAM macros by unit on the
-south edge and at the east end, and the M8 and M9 power straps. Signal
-wires are left out.
+The picture shows the placed cells of the final database (run F1's route
+with both ECO rounds of run E11), its 24 SRAM macros by unit on the south
+edge and at the east end, and the M8 and M9 power straps. Signal wires are
+left out.
 
 ## Status
 
-The design is **not signed off**. The last finished layout is run E9's: the
-RTL of commit 5e6fa21 through the flow of commit d054ad9 to a clean
-detailed route (runs S3, P7, C4, G4 and R4), then both ECO rounds of commit
-2781efd on that route, each routed again to 0 violations (run E9). Run SO6
-(`signoff run --record`, commit 2781efd) judged it: **every check of the
-command met its limits**, and its verdict was SIGNOFF FAIL only because the
-two pending rows for hold at FF had nothing left under them (removed in
-162bfd7). Of the project's own scripts, all pass but `make targets`, whose
-placed utilisation of 53.05% misses 52% +/- 1. A sign-off with the current
-pending file (run SO7) was stopped before its verdict, and E9's databases
-were lost with the build folder, so no SIGNOFF PASS or OPEN has been given.
+The design is **signed off**: run SO8 (`signoff run
+signoff/scilla_rqd.toml --record`, commit 166694c) gave **SIGNOFF PASS**,
+28 checks passed, with nothing pending. Every own script of `make signoff`
+passed beside it, each also failing on its bad input, and so did `make
+handoff` and its checks. Record: [runs/so8_signoff.rst](runs/so8_signoff.rst).
 
-Commit d9d3293 changes global placement (one tie cell per macro and
-constant, run P9: 52.91% placed) to close the utilisation. From it `make`
-builds every stage from global placement on again, so E9's figures describe commit
-2781efd, not the head of the branch. Run F1 (commit d9d3293, an empty build
-folder, 8 threads; [runs/f1_full_flow.rst](runs/f1_full_flow.rst)) repeated
-P9's figures to the digit up to the input of detailed route, met the placed
-utilisation (52.91% against 52% +/- 1, `scripts/targets.py`), and routed to
-0 violations (run R5: 7,198 s, 47.8 GB peak, with a swap file made by hand
-in use). The route of its first ECO round then stopped three times on
-DRT-1231, a pin without an access point, each time at a pin that no earlier
-session had met (after 16, 20 and 56 minutes), and the run was stopped
-there: the second ECO round, the finish stage and the sign-off of the head
-were not run, and the head has no final database.
+The final database is built by the flow of commit 6a33970 (RTL of 5e6fa21).
+Run F1 took it from an empty build folder to a clean detailed route (commit
+d9d3293, route R5; [runs/f1_full_flow.rst](runs/f1_full_flow.rst)), and run
+E11 ran both ECO rounds, the finish stage and the GDS on that route (commit
+6a33970; [runs/e11_eco.rst](runs/e11_eco.rst)). The flow's inputs up to the
+route are the same at both commits, and only the ECO route changed between
+them. Before each ECO route it now strips and routes again the nets whose
+wires end on a GCell edge on a pin away from the pin's access points. Such
+pins had stopped every earlier ECO route with DRT-1231, at a cost of 14 to
+56 minutes a session. With the change each round routed in one session.
+
+Version 1.0 has **not** been released: no release run from a clean checkout
+has been made (see the open items).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Standard cells after synthesis | about 48,000 (estimate in the requirements) | 113,787 (33,562 flops, 343 clock gates); by unit in the specification, Microarchitecture, Size | S3, 5e6fa21 |
 | Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um, die 458.244 x 117.720 um | P7, 5e6fa21 |
-| Utilisation after placement | 52% +/- 1 | 53.05% (miss); 52.91% with the placement of d9d3293 (met; routed in R5, not finished or signed off) | SO6 (`make targets`), 2781efd; F1 (`scripts/targets.py`), d9d3293 |
-| SLVT share | at most 25% of cells | 8.30% | SO6 (`make targets`), 2781efd |
-| Hold-buffer area | under 10% of cell area | 6.88% (the endpoint delay cells counted) | SO6 (`make targets`), 2781efd |
-| Clock skew, all sinks of clk with SRAM pins | 80 ps | 69.1 ps at SS, 55.2 at TT, 46.9 at FF | SO6 (`make clock-report`, extracted), 2781efd |
-| Insertion delay | at most 350 ps | 342.8 ps at SS, latest sink | SO6 (`make clock-report`), 2781efd |
-| Clock-tree slew | 60 ps | 58.7 ps at SS | SO6 (`make clock-report`), 2781efd |
-| Setup WNS / TNS, SS, func | 0 | +2.8 ps / 0 | SO6, 2781efd |
-| Hold WNS, FF / TT / SS, func and shift | 0 | +2.4 / +12.9 / +22.6 ps | SO6, 2781efd |
-| Output setup / hold | 0 | +236.2 ps at SS / +32.4 ps at FF | SO6, 2781efd |
-| Data slew | 320 ps | 301.0 ps at SS, 277.9 at TT, 286.0 at FF | SO6, 2781efd |
-| Output capacitance | Liberty's limit | 16.1 fF worst against 23.04 | SO6, 2781efd |
-| Port skew of clk | 50 ps | 30.0 ps at SS | SO6, 2781efd |
-| Detailed-route violations | 0 | 0 (route R4, 10 passes; ECO routes of E9, 6 passes each) | R4, E9 |
-| Router peak memory | under 40 GB | 46.1 GB (R4), 47.7 and 46.1 GB (E9's two ECO routes), 8 threads (miss) | R4, E9 |
-| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO6; the 20 seeds at 5e6fa21 |
-| Power, `test=workload`, TT | | 232.4 mW (170.8 mW of it in the SRAMs at their stated figures: an estimate) | SO6, 2781efd |
-| Static IR drop | 3% per rail | VDD 2.17%, VSS 1.85%; an estimate, as power | SO6, 2781efd |
-| Cells, cell area after the ECO | | 143,123, 24,229.9 um2 | SO6, 2781efd |
-| Tail flit to first block access | at most 11 cycles | 11 | SO6 |
-| Tracking read | at most 3 cycles | 3 | SO6 |
-| Scan shift, 17 chains | every chain | all 17 pass (2,348 cycles) | SO6 (`make scan-shift`), 2781efd |
-| Four-state reset simulation | no unknown control output | passes | SO6 (`make fourstate`) |
-| Hand-off views and checks | views built, port budgets, pins | built from E9's final database; budgets, pins and scan description pass | SO6 (`make handoff`), 2781efd |
-| CI | about 20 minutes | 19 minutes (1,113 s) in a clean clone of 0c190a3, empty HOME, 8 threads, nothing beside it | 0c190a3 |
+| Utilisation after placement | 52% +/- 1 | 52.91% | SO8 (`make targets`), 166694c |
+| SLVT share | at most 25% of cells | 8.49% | SO8 (`make targets`), 166694c |
+| Hold-buffer area | under 10% of cell area | 6.95% (the endpoint delay cells counted) | SO8 (`make targets`), 166694c |
+| Clock skew, all sinks of clk with SRAM pins | 80 ps | 63.8 ps at SS, 51.7 at TT, 46.3 at FF | SO8 (`make clock-report`, extracted), 166694c |
+| Insertion delay | at most 350 ps | 338.5 ps at SS, latest sink | SO8 (`make clock-report`), 166694c |
+| Clock-tree slew | 60 ps | 59.5 ps at SS | SO8 (`make clock-report`), 166694c |
+| Setup WNS / TNS, SS, func | 0 | +6.5 ps / 0 | SO8, 166694c |
+| Hold WNS, FF / TT / SS, func and shift | 0 | +2.7 / +11.7 / +23.3 ps | SO8, 166694c |
+| Output setup / hold | 0 | +218.6 ps at SS / +33.9 ps at FF | SO8, 166694c |
+| Data slew | 320 ps | 302.0 ps at SS, 290.6 at TT, 287.6 at FF | SO8, 166694c |
+| Output capacitance | Liberty's limit | 16.98 fF worst against 23.04 | SO8, 166694c |
+| Port skew of clk | 50 ps | 29.7 ps at SS | SO8, 166694c |
+| Detailed-route violations | 0 | 0 (route R5; both ECO routes of E11); 0 in sign-off's routing check | R5, E11, SO8 |
+| Router peak memory | under 40 GB | 47.8 GB (R5 and both ECO routes of E11), 8 threads (miss) | R5, E11 |
+| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO8; the 20 seeds at 5e6fa21 |
+| Power, `test=workload`, TT | | 232.6 mW, the SRAMs at their stated figures (an estimate) | SO8, 166694c |
+| Static IR drop | 3% per rail | VDD 2.17%, VSS 1.85%; an estimate, as power | SO8, 166694c |
+| Cells, cell area after the ECO | | 141,707 (flow's final report), 24,182.7 um2 | E11, SO8 |
+| Tail flit to first block access | at most 11 cycles | 11 | SO8 |
+| Tracking read | at most 3 cycles | 3 | SO8 |
+| Scan shift, 17 chains | every chain | all 17 pass (2,348 cycles) | SO8 (`make scan-shift`), 166694c |
+| Four-state reset simulation | no unknown control output | passes | SO8 (`make fourstate`) |
+| Hand-off views and checks | views built, port budgets, pins | built from E11's final database; budgets, pins and scan description pass | SO8 (`make handoff`), 166694c |
+| Flow run time, 8 threads | | 22,379 s to the GDS from an empty build folder (F1 and E11), sign-off 4,635 s | F1, E11, SO8 |
+| CI | about 20 minutes | 22 minutes (1,335 s) in a clean clone of ee95562, empty HOME, 8 threads, nothing beside it | ee95562 |
 
-SO6's results, by check: lock, size, structure, design, equivalence,
-crossings, LVS, bench, placement, coverage, grid, gate-level simulation,
-DRC, mutants, power, macros, parasitics, corners, rtl, IR, exceptions,
-clocks, constrained, sdc, routing, goals and electrical passed (27); slack
-failed only on the two stale pending rows; frozen, antenna, rebuilt, levels, faults and record
-were not applicable (record: the run wrote `runs/signoff.csv`). Timing
-through the SRAMs rests on their typical-only views and is an estimate, and
-so are power and IR drop. Record: [runs/so6_signoff.rst](runs/so6_signoff.rst).
+SO8's results, by check: lock, size, design, structure, placement, equiv,
+crossings, grid, bench, coverage, drc, gatesim, lvs, mutants, macros,
+power, electrical, parasitics, slack, corners, rtl, ir, exceptions, clocks,
+constrained, sdc, routing and goals passed (28); frozen, antenna, rebuilt,
+levels, faults and record were not applicable (record: the run wrote
+`runs/signoff.csv`). Timing through the SRAMs rests on their typical-only
+views and is an estimate, and so are power and IR drop.
 
 Open items:
 
-- Placed utilisation (row of [signoff/pending](signoff/pending)): 53.05%
-  on E9's placement. The placement of d9d3293 meets it (52.91%, runs P9
-  and F1) and has been routed (R5), but not finished and signed off.
-- The ECO's route stops on DRT-1231 at pins whose nets the edits did not
-  touch: the make rule strips the named pin's net and starts the route
-  again, and F1's first round met a new pin in each of three sessions
-  (scan-enable and scan-input pins of the queues' word flops), at a cost of
-  16 to 56 minutes each. After the router's pin access every connected pin
-  has an access point, those three among them, so a check before the route
-  does not find them (record F1).
-- Router memory: 46.1 GB for the full route (R4) and 47.7 GB for the first
-  ECO round's route (E9), on 8 threads, against 40 GB; the machine has
-  48 GB; F1's route peaked at 47.8 GB with up to 7.1 GB swapped out.
-  The router holds every worker of a batch until the batch ends,
-  and a batch here is a quarter of the die's workers: the router deals its
-  clips of 7 x 7 global-route cells to four interleaved groups and caps a
-  batch at a size that is a constant of the router, not a setting of
-  `detailed_route`. At the global router's fixed cell of 15 track pitches
-  (a grid of 803 x 206 cells of 0.57 um, `DRT-0176` and `DRT-0177`, run
-  F1) the die has 3,450 clips, about 870 to a group, and run R4's memory
-  fell back only at a quarter, a half and three quarters of each pass (record
-  R4), so each group ran as one batch. No setting of this router lowers the
-  peak. Each ECO round's first pass reworks the whole
-  die. The routes ran with a swap file made by hand, outside the
-  repository.
-- A full run from an empty build folder takes about six and a half hours
-  on this machine without failed ECO route sessions (to the input of
-  detailed route 87 minutes in F1, detailed route 120, each ECO round about
-  65, sign-off about 68), so the release run of 1.0 has not been made, and
-  no capture mode is signed off.
+- Release 1.0: the release run (`make signoff` from a clean checkout with
+  an empty build folder, then `signoff run --release`) has not been made.
+  A full run takes 22,379 s to the GDS and 4,635 s of sign-off on this
+  machine (runs F1, E11 and SO8), about 7.5 hours, which is longer than a
+  working period here, and it needs the swap file below. SO8's database was
+  built from an empty folder, but in two parts at two commits whose flow
+  inputs up to the route are equal (record SO8).
+- Router memory: 47.8 GB for the detailed route (R5) and for each ECO
+  route (E11), on 8 threads, against 40 GB; the machine has 48 GB, and the
+  routes ran with a swap file made by hand outside the repository (up to
+  10,244 MB swapped out in E11). The router holds every worker of a batch
+  until the batch ends, and a batch here is a quarter of the die's
+  workers: the router deals its clips of 7 x 7 global-route cells to four
+  interleaved groups and caps a batch at a size that is a constant of the
+  router, not a setting of `detailed_route`. At the global router's fixed
+  cell of 15 track pitches (a grid of 803 x 206 cells of 0.57 um, run F1)
+  the die has 3,450 clips, about 870 to a group, so each group ran as one
+  batch (record R4). No setting of this router lowers the peak.
+- Each ECO route runs the router's pin access twice, once for the search
+  for stale wire ends and once inside `detailed_route` (10.5 minutes each,
+  record E11).
 
 Listed miss of the testbench, not among the CI runs (a failing run there
 would stop every landing): `+test=workload +seed=N` accepts 99.98 to
