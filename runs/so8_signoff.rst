@@ -10,7 +10,8 @@ handoff``, ``prove-checker``, ``fourstate``, ``scan-shift``,
 sign-off took 4,635 s with a peak of 15.3 GB and wrote ``runs/signoff.csv``.
 ``signoff/pending`` held only the project's own row for the placed
 utilisation, which the command does not read. That row was removed after the run, since
-``make targets`` met the limit on this database.
+``make targets`` met the limit on this database, and a project row for the
+router's peak memory, which this run does not judge, took its place.
 
 Verdict:
 

@@ -20,7 +20,7 @@ left out.
 
 The design is **signed off**: run SO8 (`signoff run
 signoff/scilla_rqd.toml --record`, commit 166694c) gave **SIGNOFF PASS**,
-28 checks passed, with nothing pending. Every own script of `make signoff`
+28 checks passed, with no row of the command's checks pending. Every own script of `make signoff`
 passed beside it, each also failing on its bad input, and so did `make
 handoff` and its checks. Record: [runs/so8_signoff.rst](runs/so8_signoff.rst).
 
@@ -85,7 +85,8 @@ Open items:
   working period here, and it needs the swap file below. SO8's database was
   built from an empty folder, but in two parts at two commits whose flow
   inputs up to the route are equal (record SO8).
-- Router memory: 47.8 GB for the detailed route (R5) and for each ECO
+- Router memory (the project's own row of
+  [signoff/pending](signoff/pending)): 47.8 GB for the detailed route (R5) and for each ECO
   route (E11), on 8 threads, against 40 GB; the machine has 48 GB, and the
   routes ran with a swap file made by hand outside the repository (up to
   10,244 MB swapped out in E11). The router holds every worker of a batch
