@@ -11,20 +11,18 @@ controls on the west edge.
 The port protocols are specified in *Scilla-RQD interface*, and the
 function, clocks and resets in *Scilla-RQD specification*. These notes give
 what the die and the neighbours must provide and what the hand-off views
-contain. Every figure that comes from the layout names its run. The
-figures of the tables below come from run SO5 at commit 14744f4, whose
-database is the route of run R4 (RTL of commit 5e6fa21) repaired by the
-first ECO round and routed again to 0 violations (run E7); the views were
-built from it. The last finished layout is run E9's (commit 2781efd), which
-adds the second ECO round on E7's routed result (82 cells and 261 nets,
-hold buffers only), and run SO6 judged it: every check of the sign-off
-command met its limits there. Where SO6 changed a figure of these notes,
-`Open items`_ gives it; E9's views were built and their checks passed in
-SO6, and its layout figures by topic (pins, models, clocks) were not
-written into these tables. A row that the views of run SO5 do not cover
+contain. Every figure that comes from the layout names its run.
+
+The tables give the figures of run SO8 at commit 166694c, taken from the
+final database of run E11. That database is the detailed route of run F1
+(run R5, RTL of commit 5e6fa21) with both ECO rounds of commit 6a33970, each
+routed again to 0 violations. SO8 passed every check of the sign-off
+command on it, and the hand-off views were built from the same database. A
+layout figure names SO8 together with E11 in its run column, and a figure
+that the floorplan fixes names SO8 alone. A row that SO8 does not cover
 names the run that gave it (SO3 with the route of run R4 finished without
-the ECO, or SO1 at commit 8aa1edf). The block is not signed off, and its
-misses are listed under `Open items`_.
+the ECO, or SO1 at commit 8aa1edf). What remains open is listed under
+`Open items`_.
 
 Outline
 -------
@@ -40,14 +38,14 @@ facing the link layer. Coordinates count from the die's lower left corner.
      - Run
    * - Die (the abstract's outline)
      - 458.244 x 117.720 um, 53,944 um2
-     - SO5
+     - SO8
    * - Core
      - 453.924 x 113.400 um, 2.16 um inside every die edge; rows of 0.27 um
        and sites of 0.054 um
      - fixed at RTL freeze
    * - Signal layers
      - M1 to M7, all obstructed over the whole outline
-     - SO5
+     - SO8
 
 Pins
 ----
@@ -70,26 +68,26 @@ edges and south to north on the east and west edges.
    * - ``lnk_flit[127:0]``, then ``lnk_marker[0]``
      - 2.556, 102.732
      - 0.772
-     - SO5
+     - SO8
    * - ``lnk_flit[255:128]``, then ``lnk_marker[1]``
      - 103.548, 203.724
      - 0.772
-     - SO5
+     - SO8
    * - ``lnk_flit[383:256]``, then ``lnk_marker[2]``, split around the
        controls (a gap from 224.556 to 233.676)
      - 204.492, 304.720
      - 0.772
-     - SO5
+     - SO8
    * - controls: ``rst_n``, ``lnk_valid``, ``lnk_token``,
        ``lnk_retry_req``, ``lnk_retry_seq[5:0]``, ``clk`` (at 229.136, on
        M7), ``lnk_retry_seq[7:6]``, ``lnk_ack_seq[7:0]``
      - 225.132, 233.104
      - about 0.4
-     - SO5
+     - SO8
    * - ``lnk_flit[511:384]``, then ``lnk_marker[3]``
      - 305.484, 405.708
      - 0.772
-     - SO5
+     - SO8
 
 .. list-table:: South edge, vault switch, positions in x
    :header-rows: 1
@@ -103,7 +101,7 @@ edges and south to north on the east and west edges.
      - N = 0: 2.316, 102.992; N = 1: 103.308, 203.984; N = 2: 204.300,
        304.976; N = 3: 305.244, 405.904
      - 0.308 (``vs_q1_cmd`` 0.316)
-     - SO5
+     - SO8
 
 .. list-table:: East edge, tracking read port and register port, positions in y
    :header-rows: 1
@@ -117,13 +115,13 @@ edges and south to north on the east and west edges.
        ``trk_rd_release``, ``trk_rd_valid``
      - 2.316, 90.828
      - 0.29 to 0.32
-     - SO5
+     - SO8
    * - ``reg_ack``, ``reg_addr``, ``reg_clk`` (at 96.012, on M4),
        ``reg_rdata``, ``reg_req``, ``reg_rst_n``, ``reg_wdata``,
        ``reg_write``
      - 91.088, 115.408
      - 0.29 to 0.32
-     - SO5
+     - SO8
 
 .. list-table:: West edge, test, positions in y
    :header-rows: 1
@@ -135,12 +133,12 @@ edges and south to north on the east and west edges.
    * - ``test_mode`` (M4), ``scan_en`` (M6)
      - 3.756, 6.864
      -
-     - SO5
+     - SO8
    * - ``scan_in[i]`` on M4 and ``scan_out[i]`` on M6 beside it, for i = 0
        to 16
      - 10.044, 114.000
      - 6.27 to 6.29 from chain to chain
-     - SO5
+     - SO8
 
 Keep-outs and power grid
 ------------------------
@@ -178,13 +176,13 @@ its own share of that grid, and its supply pins are its M9 straps.
        4.96 + 21.6k and x = 2.888 to 446.232, VDD from y = 5.36 + 21.6k to
        6.96 + 21.6k and x = 3.544 to 446.888, k = 0 to 5
      - 1.6 at 21.6 per net
-     - SO5
+     - SO8
    * - M9
      - vertical straps, the supply pins: VSS from x = 3.36 + 21.6k to
        4.96 + 21.6k, VDD from 5.36 + 21.6k to 6.96 + 21.6k, k = 0 to 20,
        each from y = 2.151 to 115.569
      - 1.6 at 21.6 per net
-     - SO5
+     - SO8
 
 The die's M9 straps join the block on its pins. The block's M8 straps are not
 in the abstract, so any M8 strap of the die that crosses the outline must lie
@@ -209,7 +207,7 @@ starts the flow. Each openroad session reads one corner.
    * - GDS
      - ``scilla_rqd.gds``
      - the final stage's GDS with fill, streamed by KLayout from the final
-       DEF; in run SO5 the same file (by SHA-256) as the final GDS that the
+       DEF; in run SO8 the same file (by SHA-256) as the final GDS that the
        sign-off configuration names
      -
    * - Abstract LEF
@@ -262,7 +260,7 @@ has ``make handoff-scan-test``):
   block's flat timing at the same corner (section `Timing models`_).
 * ``scilla_rqd_pins.txt`` reads the abstract and the GDS in KLayout and
   checks the outline and every pin's layer, shape, place and label against
-  the final database. In run SO5 all 2,303 pin shapes of the 2,263 ports
+  the final database. In run SO8 all 2,303 pin shapes of the 2,263 ports
   match in both views.
 
 Timing models
@@ -304,13 +302,14 @@ from its late arrival for setup and its early arrival for hold.
      - ``clk``, chain 16 on ``reg_clk``
      - 500 ps in func, 4.0 ns in shift
 
-Every port meets its budget on every model. The table gives each group's
-worst slack on the model and in the block's flat timing with the derates and
-drivers as signed off, at the setup corner and for hold at the fast corner.
-At every corner the model agrees with flat timing taken without derates and
-drivers to within 0.1 ps at the inputs and 11.6 ps at the outputs (run SO5),
-and the check allows 15 ps. The difference to the signed-off flat timing is
-what the model leaves out, and the die must cover it with its own derates.
+In run SO8 every port meets its budget on every model. The table gives each
+group's worst slack on the model and in the block's flat timing with the
+derates and drivers as signed off, at the setup corner and for hold at the
+fast corner. At every corner the model agrees with flat timing taken without
+derates and drivers to within 11.6 ps at the outputs, and at the inputs to
+the 0.1 ps that the check reports (run SO8). The check allows 15 ps. The
+difference to the signed-off flat timing is what the model leaves out, and
+the die must cover it with its own derates.
 
 .. list-table::
    :header-rows: 1
@@ -320,45 +319,45 @@ what the model leaves out, and the die must cover it with its own derates.
      - Hold at FF, model / signed off (ps)
      - Run
    * - ``lnk_*`` inputs
-     - 363.7 / 316.9
-     - 28.1 / 8.2
-     - SO5
+     - 352.4 / 306.6
+     - 23.3 / 5.8
+     - SO8, E11
    * - ``lnk_*`` outputs
-     - 275.0 / 264.6
-     - no model arc / 36.6
-     - SO5
+     - 262.5 / 254.3
+     - no model arc / 49.0
+     - SO8, E11
    * - ``vs_*`` inputs
-     - 305.4 / 245.1
-     - 30.0 / 8.7
-     - SO5
+     - 331.1 / 271.5
+     - 32.4 / 13.0
+     - SO8, E11
    * - ``vs_*`` outputs
-     - 281.8 / 264.3
-     - no model arc / 32.4
-     - SO5
+     - 259.0 / 242.6
+     - no model arc / 33.5
+     - SO8, E11
    * - ``trk_*`` inputs
-     - 260.2 / 210.5
-     - 29.5 / 7.5
-     - SO5
+     - 264.6 / 218.5
+     - 28.9 / 8.5
+     - SO8, E11
    * - ``trk_*`` outputs
-     - 239.9 / 237.0
-     - no model arc / 40.0
-     - SO5
+     - 220.2 / 218.1
+     - no model arc / 33.8
+     - SO8, E11
    * - ``reg_*`` inputs
-     - 5,840.9 / 5,811.8
-     - 15.3 / 12.1
-     - SO5
+     - 5,841.5 / 5,813.3
+     - 16.1 / 9.8
+     - SO8, E11
    * - ``reg_*`` outputs
-     - 5,814.6 / 5,811.9
-     - no model arc / 43.2
-     - SO5
+     - 5,815.2 / 5,817.1
+     - no model arc / 40.4
+     - SO8, E11
    * - ``scan_in``
-     - 297.8 / 252.2
-     - 28.5 / 5.5
-     - SO5
+     - 279.0 / 227.5
+     - 28.3 / 5.8
+     - SO8, E11
    * - ``scan_out``
-     - 293.5 / 296.9
-     - no model arc / 47.1
-     - SO5
+     - 299.7 / 303.3
+     - no model arc / 52.5
+     - SO8, E11
 
 The models carry only the latest clock-to-output of each output, so hold at
 a neighbour's inputs must be taken from the flat figures above, or from
@@ -385,20 +384,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 303.9
-     - 273.8, 343.1
-     - 69.4
-     - SO5
+     - 301.7
+     - 274.7, 338.5
+     - 63.8
+     - SO8, E11
    * - TT
-     - 241.9
-     - 219.8, 275.3
-     - 55.4
-     - SO5
+     - 240.1
+     - 220.7, 272.4
+     - 51.7
+     - SO8, E11
    * - FF
-     - 210.0
-     - 193.4, 240.5
-     - 47.1
-     - SO5
+     - 208.6
+     - 192.7, 239.0
+     - 46.3
+     - SO8, E11
 
 .. list-table:: ``clk`` at SS by sink class
    :header-rows: 1
@@ -411,22 +410,22 @@ same.
      - Run
    * - registers on the free tree
      - 6,866
-     - 297.2
-     - 273.8, 319.2
-     - 45.4
-     - SO5
+     - 301.0
+     - 274.7, 331.4
+     - 56.7
+     - SO8, E11
    * - gated registers
      - 26,611
-     - 305.7
-     - 288.0, 343.1
-     - 55.1
-     - SO5
+     - 301.9
+     - 283.0, 338.5
+     - 55.5
+     - SO8, E11
    * - SRAM clock pins (estimate)
      - 48
-     - 290.8
-     - 278.3, 321.5
-     - 43.1
-     - SO5
+     - 293.3
+     - 276.5, 329.8
+     - 53.3
+     - SO8, E11
 
 .. list-table:: ``reg_clk``, all 85 sinks
    :header-rows: 1
@@ -437,20 +436,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 96.9
-     - 86.8, 99.1
-     - 12.3
-     - SO5
+     - 97.1
+     - 87.1, 99.6
+     - 12.5
+     - SO8, E11
    * - TT
      - 72.7
-     - 65.1, 74.5
-     - 9.4
-     - SO5
+     - 65.1, 74.7
+     - 9.6
+     - SO8, E11
    * - FF
-     - 60.7
-     - 54.4, 62.2
-     - 7.8
-     - SO5
+     - 60.6
+     - 54.3, 62.3
+     - 8.0
+     - SO8, E11
 
 .. list-table:: ``reg_clk`` at SS by sink class
    :header-rows: 1
@@ -463,25 +462,25 @@ same.
      - Run
    * - registers on the free tree
      - 6
-     - 86.8
-     - 86.8, 86.9
-     - 0.1
-     - SO5
+     - 87.3
+     - 87.1, 87.4
+     - 0.3
+     - SO8, E11
    * - gated registers
      - 79
-     - 97.6
-     - 92.2, 99.1
-     - 6.9
-     - SO5
+     - 97.8
+     - 92.3, 99.6
+     - 7.3
+     - SO8, E11
 
 The gate balance works for each clock on its own, so the ``reg_clk`` gates
 carry none of the delay buffers of the ``clk`` tree, and the gated registers
-of ``reg_clk`` arrive about 11 ps after its free-running ones (run SO5).
+of ``reg_clk`` arrive about 10.5 ps after its free-running ones (run SO8).
 
 The clock report gives every class at every corner and mode. The limits are
 80 ps of skew over all sinks of a clock, 350 ps of insertion at every sink
 and 60 ps of slew at every tree pin. The models' insertion arcs are taken
-without the derates and drivers (``clk`` 252.8 to 358.5 ps at SS, run SO5).
+without the derates and drivers (``clk`` 254.0 to 353.3 ps at SS, run SO8).
 
 Resets
 ------
@@ -624,7 +623,7 @@ Scan
 
 The 17 chains never mix clocks. Every register is on a chain except the two
 stages of each of the five synchronizers (10 flops), which leaves 33,552
-scan cells in run SO5. Every stage is the kit's ``SDFHx1``, whose only output
+scan cells in run SO8. Every stage is the kit's ``SDFHx1``, whose only output
 is inverted, so ``scan_out`` shows the complement of what entered
 ``scan_in`` when the chain's length is odd. The order of every chain is in
 the scan description.
@@ -641,12 +640,12 @@ the scan description.
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
      - 2,091 (chain 0) or 2,092
-     - SO5
+     - SO8
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 81
-     - SO5
+     - SO8
 
 .. list-table:: Protocol
    :header-rows: 1
@@ -671,7 +670,7 @@ the scan description.
 while both clocks are stopped. ``test_mode`` takes the resets past their
 synchronizers to the pins. In shift every scan port has a budget of 4.0 ns
 in the 10 ns period. A shift simulation of the final netlist passed through
-all 17 chains (2,348 cycles, run SO5).
+all 17 chains (2,348 cycles, run SO8).
 
 Power and IR drop
 -----------------
@@ -690,17 +689,54 @@ rail, and the die grid's drop up to those pins adds to it.
      - Budget
      - Run
    * - Power at TT, func
-     - 232.4 mW (estimate)
+     - 232.6 mW (estimate)
      -
-     - SO5
+     - SO8, E11
    * - IR drop, VDD
      - 2.17% (15.2 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO5
+     - SO8, E11
    * - IR drop, VSS
      - 1.85% (12.9 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO5
+     - SO8, E11
+
+Timing and size
+---------------
+
+Sign-off times setup and hold in func and shift at SS, TT and FF, on the
+extracted parasitics with 5% derates (10% on the SRAMs). The worst setup and
+hold paths run from register to register, so their slack does not rest on
+the SRAM view. Port skew is the largest distance of a port register's clock
+arrival from the mean arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - Setup at SS, worst slack
+     - +6.5 ps
+     - 0
+     - SO8, E11
+   * - Hold at FF / TT / SS, worst slack
+     - +2.7 / +11.7 / +23.3 ps
+     - 0
+     - SO8, E11
+   * - Port skew of ``clk`` at SS
+     - 29.7 ps
+     - 50 ps
+     - SO8, E11
+   * - Placed cells, cell area
+     - 141,760, 24,182.7 um2
+     -
+     - SO8, E11
+   * - Utilisation after placement
+     - 52.91%
+     - 52% +/- 1
+     - SO8, F1's placement
 
 Estimates
 ---------
@@ -727,42 +763,21 @@ Open items
    * - Item
      - Figure
      - Run
-   * - Hold at FF, func and shift, closed on E9's database by the second
-       ECO round (``make eco2``, commit 2781efd), which moves no tree driver.
-       The figure in the tables above is SO5's (-7.4 ps on 19 endpoints,
-       scan stages into staging words of quadrant 2). SO6 on E9: setup at
-       SS +2.8 ps, hold +2.4 / +12.9 / +22.6 ps at FF / TT / SS, skew of
-       ``clk`` 69.1 / 55.2 / 46.9 ps, insertion 342.8 ps at SS, port skew
-       30.0 ps, 143,123 cells
-     - +2.4 ps at FF (SO6)
-     - SO6, E9
-   * - Placed utilisation. The push registers of the four queues and the
-       registered consume added 212 flops to the frozen outline. The
-       placement of commit d9d3293 (one tie cell per macro and constant)
-       gives 52.91% and was routed to 0 violations (run R5), but its ECO
-       rounds, finish and sign-off have not been run
-     - 53.05% against 52% +/- 1; 52.91% at d9d3293
-     - P7, SO6; P9, F1
-   * - The ECO's route stops on DRT-1231 (a pin without an access point) at
-       pins whose nets the edits did not touch, and the make rule starts it
-       again with that pin's net stripped; run F1's first round met a new
-       pin in each of three sessions
-     - 16 to 56 minutes a failed session
-     - E10
    * - The router's peak memory is over its limit of 40 GB. The peak is the
        working set of the largest batch of workers, and another allocator
-       did not lower it.
-     - 46.1 GB on 8 threads (R4); 47.7 GB in the first ECO round's route
-       (E9); 47.8 GB with up to 7.1 GB swapped out (R5)
-     - R4, E9, R5
+       did not lower it. Route R5 and both ECO routes of run E11 ran with a
+       swap file made by hand outside the repository.
+     - 47.8 GB in R5 (up to 7.1 GB swapped out) and in both ECO routes
+       of E11
+     - R5, E11
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
-     - up to 60.2 ps at the inputs and 17.5 ps at the outputs, at SS
-     - SO5
+     - up to 59.6 ps at the inputs and 16.4 ps at the outputs, at SS
+     - SO8, E11
    * - The models give only the latest clock-to-output, and ``VDD`` and
        ``VSS`` as inputs without arcs
      -
-     - SO5
+     - SO8
    * - No capture mode is signed off: the timing modes are func
        (``scan_en`` and ``test_mode`` low) and shift (both high)
      -
@@ -773,6 +788,11 @@ Open items
        command staging FIFO.
      - 99.98 to 99.99% of quads, against 100% in the workload run
      - SO3
-   * - The release run (``make signoff`` from a clean checkout) was not run
-     -
-     -
+   * - The release run (``make signoff`` from a clean checkout) has not
+       been made. The final database was built in two runs in one build
+       folder, F1 up to the detailed route and E11 from there. A full run
+       on this machine takes longer than the time left before this
+       hand-off, and its routes need the swap file.
+     - 22,379 s from an empty build folder to the GDS, then 4,635 s of
+       sign-off
+     - F1 and E11, SO8
