@@ -7,11 +7,16 @@ if {![grt::have_routes]} {
 }
 set_layers
 
+# pin access, track assignment and the router's set-up, then its passes in steps of double-size clips
+# (flow/route_steps.tcl)
+source flow/route_steps.tcl
 detailed_route \
+  -single_step_dr \
   -output_drc $reports/route_drc.rpt \
   -droute_end_iter $route_end_iteration \
   -drc_report_iter_step 5 \
   -verbose 1
+route_in_steps [ord::get_db_block] $route_end_iteration
 
 check_antennas -report_file $reports/route_antennas.txt
 

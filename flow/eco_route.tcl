@@ -70,12 +70,15 @@ if {$bare} {
 
 set route_log $reports/${eco_name}_route.log
 utl::teeFileBegin $route_log
+source flow/route_steps.tcl
 set failed [catch {
   detailed_route \
+    -single_step_dr \
     -output_drc $reports/${eco_name}_drc.rpt \
     -droute_end_iter $route_end_iteration \
     -drc_report_iter_step 5 \
     -verbose 1
+  route_in_steps $block $route_end_iteration
 } message]
 utl::teeFileEnd
 if {$failed} {

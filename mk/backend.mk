@@ -13,9 +13,8 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CLOCK_ODB ?= $(FLOW_DIR)/6_final.odb
 
 # The detailed router holds each batch of its workers until the batch ends, so its peak is the
-# working set of the largest batch (46.1 GB on 8 threads in run R4), which follows the die's area and
-# not the thread count. Running it under jemalloc in place of the C library's allocator (run R4) did
-# not lower it. At 12 threads the router passed 47 GB and was stopped by the kernel, so it runs on 8
+# working set of the largest batch (46.1 GB on 8 threads in run R4 at the router's own clip size), and
+# the route runs its passes on double-size clips to bound it (flow/route_steps.tcl). It runs on 8
 ROUTE_THREADS ?= 8
 ROUTER := openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 
@@ -56,7 +55,7 @@ $(FLOW_DIR)/5_3_2_grt.odb: $(FLOW_DIR)/stamps/grt_repair.sha
 	@cat $(REPORTS)/grt_repair_summary.txt $(REPORTS)/grt_repair_clock.txt
 
 # detailed route
-$(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/5_3_2_grt.odb $(FRONT_COMMON) flow/backend_settings.tcl flow/detail_route.tcl flow/net_names.tcl FORCE
+$(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/5_3_2_grt.odb $(FRONT_COMMON) flow/backend_settings.tcl flow/detail_route.tcl flow/route_steps.tcl flow/net_names.tcl FORCE
 	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
@@ -65,7 +64,7 @@ $(FLOW_DIR)/5_4_route.odb: $(FLOW_DIR)/stamps/route.sha
 
 # ECO: what the extracted routes leave of setup, hold and slew, mended and routed again
 $(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
-		flow/eco_route.tcl flow/stale_access.tcl FORCE
+		flow/eco_route.tcl flow/route_steps.tcl flow/stale_access.tcl FORCE
 	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 
 # the route of the edits runs in sessions of their own: one that meets a pin without an access point
@@ -101,7 +100,7 @@ $(FLOW_DIR)/5_5_eco.odb: $(FLOW_DIR)/stamps/eco.sha
 # at -7.4 ps at FF where it had seen +4.5. It repairs setup only where it fails (run E8), and the finish
 # stage takes it
 $(FLOW_DIR)/stamps/eco2.sha: $(FLOW_DIR)/5_5_eco.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
-		flow/eco_route.tcl flow/stale_access.tcl FORCE
+		flow/eco_route.tcl flow/route_steps.tcl flow/stale_access.tcl FORCE
 	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SETUP_MARGIN=$(ECO2_SETUP_MARGIN))
 
 $(FLOW_DIR)/5_6_eco2.odb: $(FLOW_DIR)/stamps/eco2.sha
