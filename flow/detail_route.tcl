@@ -7,8 +7,7 @@ if {![grt::have_routes]} {
 }
 set_layers
 
-# pin access, track assignment and the router's set-up, then its passes in steps of double-size clips
-# (flow/route_steps.tcl)
+# router set-up, then its passes on double-size clips (flow/route_steps.tcl)
 source flow/route_steps.tcl
 detailed_route \
   -single_step_dr \

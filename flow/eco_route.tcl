@@ -1,21 +1,15 @@
-# detailed route of the ECO's edits (flow/eco.tcl), in a session of its own. A pin that has no access
-# point stops the router (DRT-1231). Run E5 tried again in the same session, with the pin's net
-# stripped of its wires, and the router kept the shapes of the stopped attempt: 5,581 violations
-# stood unchanged from its 4th pass to its 30th. So here the pins are written to a file and the
-# session ends with exit code 3; the next session starts again from the edits, strips those pins'
-# nets of their wires and routes them globally, and the make rule runs it until the route ends
+# route of the ECO's edits. A pin without an access point stops the router (DRT-1231), and a second
+# try in the same session keeps the stopped route's shapes, so the pins go to a file and the session
+# exits with code 3; the make rule starts a new session, which strips those pins' nets too
 source flow/backend_common.tcl
-# the round's stage and report names, as in flow/eco.tcl
+# stage and report names
 set eco_to [expr {[info exists ::env(ECO_TO)] && $::env(ECO_TO) ne "" ? $::env(ECO_TO) : "5_5_eco"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] && $::env(ECO_NAME) ne "" ? $::env(ECO_NAME) : "eco"}]
 open_corners $flow_dir/${eco_to}_grt.odb
 set block [ord::get_db_block]
 set pins_file $flow_dir/${eco_to}_pins.txt
 
-# pins on which an existing wire ends on a GCell edge away from the pin's access points
-# (flow/stale_access.tcl): their nets are routed again from their global routes from the first session.
-# Runs E7, E8 and E10 lost a session of 14 to 56 min to each such pin, one pin a session, and E7 to E9
-# carried a fixed list of four. A pin that a session still finds is added after them, as before
+# nets with a wire end on a GCell edge away from a pin's access points
 source flow/stale_access.tcl
 pin_access
 set pins {}
@@ -54,7 +48,7 @@ if {[llength $pins]} {
   global_route -end_incremental
 }
 
-# every net that the edits stripped must have come through with its global route
+# stripped nets keep their global routes
 set bare 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {

@@ -1,13 +1,8 @@
-# detailed route in steps of double-size clips, to bound the router's memory.
-# The router keeps each worker's check data until the batch of workers ends, and each worker's data
-# covers its clip grown by 2 um on every side. A batch holds every fourth clip of the die, up to 1,024,
-# so at the router's 7 GCells (3.99 um) a batch is about 870 clips of 8 x 8 um: 47.8 GB at its peak in
-# runs R5 and E11. At 14 GCells a batch is about 218 clips of 12 x 12 um, about 56% of that data.
-# The passes are the router's own list of the first 42 (FlexDR strategy of this OpenROAD, with its
-# route-shape cost 8 and marker cost 32), with every clip of 7 and 5 GCells and its offset doubled; the
-# clips of 3 stay, since batches of 1,024 workers cap them. Each row: clip size and offset in GCells,
-# maze iterations, DRC, marker and fixed-shape costs, marker decay, rip-up mode as the router numbers
-# them (0 DRC, 1 ALL, 2 NEARDRC, 3 INCR), and whether the route follows its guides
+# The router keeps each worker's check data, its clip grown by 2 um a side, until the worker's batch
+# ends, and a batch is every fourth clip of the die. At its own 7 GCells that peaked at 47.8 GB, so the
+# router's pass list runs here with clips and offsets of 7 and 5 GCells doubled. Clips of 3 stay, since
+# the router caps a batch at 1,024 workers. Columns: size, offset, maze iterations, DRC, marker and
+# fixed-shape costs, marker decay, rip-up mode (0 DRC, 1 ALL, 2 NEARDRC, 3 INCR), follow guides
 set route_steps {
   {14   0 3    8   0    8 0.950 1 1}
   {14  -4 3    8   8    8 0.950 1 1}
@@ -53,8 +48,8 @@ set route_steps {
   { 3  -2 8    8  32  800 0.990 1 0}
 }
 
-# the router's own rule: a full rip-up becomes incremental in the first three passes where nets come
-# with wires, and in every pass where a net's wire is fixed
+# as in the router, a full rip-up is incremental in the first three passes over existing wires, and
+# in every pass over fixed ones
 proc route_step_wires {block} {
   set routed 0
   set fixed 0
@@ -74,7 +69,7 @@ proc route_step_wires {block} {
   return [list $routed $fixed]
 }
 
-# run the passes after detailed_route -single_step_dr, until no violation is left or the last pass
+# passes after detailed_route -single_step_dr
 proc route_in_steps {block end_iteration} {
   lassign [route_step_wires $block] routed fixed
   puts "route steps: nets with wires $routed, fixed wires $fixed"

@@ -1,21 +1,8 @@
-# pins of routed nets that an ECO's detailed route cannot take up again (DRT-1231).
-#
-# The router cuts its wires where its worker boxes end, on GCell edges. When an ECO's route starts from
-# an existing route, each worker finds the pins of a net from the ends of the net's wires inside its box,
-# and then looks for the pin's access points inside the same box. A wire that ends on a GCell edge on top
-# of a pin whose access points all lie across that edge stops the route with DRT-1231 ("Pin ... does not
-# have access point"). In runs E7, E8 and E10 these were the scan-enable, scan-input and data pins of the
-# queues' word flops (SDFHx1, whose SE pin has a 1 um strap on M2), on nets that the edits had not
-# touched: E10's first pin, word[15] SE, had an M2 wire that ended on the GCell edge at x = 67.830 um on
-# its strap, and its preferred access point at 67.833 um.
-#
-# stale_access_pins lists every standard-cell pin of a routed signal net on which a wire of the net on M1
-# or M2 ends on a GCell edge, where some GCell that holds the wire end holds none of the pin's preferred
-# access points. It needs the router's pin access (pin_access) first, and returns {net pin x y} in DBU,
-# for the nets given or for all
+# An ECO route takes up a routed net's pins from the wire ends inside each worker box, and looks for
+# their access points in the same box. A wire that ends on a GCell edge on a pin whose access points
+# lie across that edge stops it with DRT-1231, so such pins are listed here after pin_access
 
 proc stale_access_point {value} {
-  # a point from odb: an object with getX and getY, or a list of two numbers
   if {[llength $value] == 2} {
     return $value
   }
