@@ -763,13 +763,14 @@ Open items
    * - Item
      - Figure
      - Run
-   * - The router's peak memory is over its limit of 40 GB. The peak is the
-       working set of the largest batch of workers, and another allocator
-       did not lower it. Route R5 and both ECO routes of run E11 ran with a
-       swap file made by hand outside the repository.
-     - 47.8 GB in R5 (up to 7.1 GB swapped out) and in both ECO routes
-       of E11
-     - R5, E11
+   * - The router's peak memory in the ECO routes has not been measured
+       since the routes run in steps of larger clips. Before the change
+       the detailed route and both ECO routes peaked over the limit of
+       40 GB and ran with a swap file made by hand. With the steps the
+       detailed route stays under it without swap.
+     - 28.0 GB in R6 with the steps; 47.8 GB in R5 and in both ECO routes
+       of E11 before them
+     - R6 (REL1), R5, E11
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
      - up to 59.6 ps at the inputs and 16.4 ps at the outputs, at SS
@@ -788,11 +789,11 @@ Open items
        command staging FIFO.
      - 99.98 to 99.99% of quads, against 100% in the workload run
      - SO3
-   * - The release run (``make signoff`` from a clean checkout) has not
-       been made. The final database was built in two runs in one build
-       folder, F1 up to the detailed route and E11 from there. A full run
-       on this machine takes longer than the time left before this
-       hand-off, and its routes need the swap file.
-     - 22,379 s from an empty build folder to the GDS, then 4,635 s of
-       sign-off
-     - F1 and E11, SO8
+   * - The release run (``make signoff`` from a clean checkout, REL1)
+       has not finished. It repeats run F1 byte for byte up to global
+       routing and routed clean (R6), and was stopped in the first ECO
+       round. The hand-off views above come from E11's final database,
+       built in two runs in one build folder (F1, then E11).
+     - about 12,600 s from an empty build folder through the detailed
+       route; about 4.5 hours left at E11's and SO8's times
+     - REL1; F1, E11 and SO8

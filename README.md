@@ -35,8 +35,16 @@ wires end on a GCell edge on a pin away from the pin's access points. Such
 pins had stopped every earlier ECO route with DRT-1231, at a cost of 14 to
 56 minutes a session. With the change each round routed in one session.
 
-Version 1.0 has **not** been released: no release run from a clean checkout
-has been made (see the open items).
+Commit ccf7854 changed the detailed route and the ECO routes after SO8:
+they run the router's passes in steps on clips of 14 GCells in place of its
+own 7, which bounds the router's memory (`flow/route_steps.tcl`). SO8 signs
+off the database of the flow before that change. The first database of the
+changed flow is being built by the release run REL1, which has routed the
+design clean at 28.0 GB without swap and has not yet reached its sign-off
+([runs/rel1_release_run.rst](runs/rel1_release_run.rst)).
+
+Version 1.0 has **not** been released: the release run from a clean checkout
+has not finished (see the open items).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -54,8 +62,8 @@ has been made (see the open items).
 | Data slew | 320 ps | 302.0 ps at SS, 290.6 at TT, 287.6 at FF | SO8, 166694c |
 | Output capacitance | Liberty's limit | 16.98 fF worst against 23.04 | SO8, 166694c |
 | Port skew of clk | 50 ps | 29.7 ps at SS | SO8, 166694c |
-| Detailed-route violations | 0 | 0 (route R5; both ECO routes of E11); 0 in sign-off's routing check | R5, E11, SO8 |
-| Router peak memory | under 40 GB | 47.8 GB (R5 and both ECO routes of E11), 8 threads (miss) | R5, E11 |
+| Detailed-route violations | 0 | 0 (route R5; both ECO routes of E11); 0 in sign-off's routing check; 0 in route R6 of the changed flow | R5, E11, SO8; R6 (REL1), ea6e720 |
+| Router peak memory | under 40 GB without swap | 28.0 GB for the detailed route with the steps, no swap, 8 threads; the ECO routes with the steps not yet measured (47.8 GB in R5 and both ECO routes of E11 before the change, with swap) | R6 (REL1), ea6e720; R5, E11 |
 | Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO8; the 20 seeds at 5e6fa21 |
 | Power, `test=workload`, TT | | 232.6 mW, the SRAMs at their stated figures (an estimate) | SO8, 166694c |
 | Static IR drop | 3% per rail | VDD 2.17%, VSS 1.85%; an estimate, as power | SO8, 166694c |
@@ -65,7 +73,7 @@ has been made (see the open items).
 | Scan shift, 17 chains | every chain | all 17 pass (2,348 cycles) | SO8 (`make scan-shift`), 166694c |
 | Four-state reset simulation | no unknown control output | passes | SO8 (`make fourstate`) |
 | Hand-off views and checks | views built, port budgets, pins | built from E11's final database; budgets, pins and scan description pass | SO8 (`make handoff`), 166694c |
-| Flow run time, 8 threads | | 22,379 s to the GDS from an empty build folder (F1 and E11), sign-off 4,635 s | F1, E11, SO8 |
+| Flow run time, 8 threads | | 22,379 s to the GDS from an empty build folder (F1 and E11), sign-off 4,635 s; with the steps, about 12,600 s from an empty build folder through the detailed route | F1, E11, SO8; REL1, ea6e720 |
 | CI | about 20 minutes | 26 minutes (1,575 s) in a clean clone of 166694c, empty HOME, 8 threads, beside the end of SO8's routing check; 22 minutes (1,335 s) on ee95562 with nothing beside it | 166694c, ee95562 |
 
 SO8's results, by check: lock, size, design, structure, placement, equiv,
@@ -78,25 +86,26 @@ views and is an estimate, and so are power and IR drop.
 
 Open items:
 
-- Release 1.0: the release run (`make signoff` from a clean checkout with
-  an empty build folder, then `signoff run --release`) has not been made.
-  A full run takes 22,379 s to the GDS and 4,635 s of sign-off on this
-  machine (runs F1, E11 and SO8), about 7.5 hours, which is longer than a
-  working period here, and it needs the swap file below. SO8's database was
-  built from an empty folder, but in two parts at two commits whose flow
-  inputs up to the route are equal (record SO8).
+- Release 1.0: the release run REL1 (`make signoff` in a clean clone of
+  ea6e720 with an empty build folder, no swap file) was stopped at the end
+  of the working period in the first ECO round's route. Its stages up to
+  global routing repeat run F1 byte for byte, and its detailed route R6
+  ended with no violation. Left to run: both ECO rounds, the finish stage,
+  the sign-off and the own scripts, about 4.5 hours at E11's and SO8's
+  times. `make signoff` in the same clone goes on from the last stage
+  written, since a stage is redone only when its inputs' content changes.
+  `signoff run --release` waits for the pending row below.
 - Router memory (the project's own row of
-  [signoff/pending](signoff/pending)): 47.8 GB for the detailed route (R5) and for each ECO
-  route (E11), on 8 threads, against 40 GB; the machine has 48 GB, and the
-  routes ran with a swap file made by hand outside the repository (up to
-  10,244 MB swapped out in E11). The router holds every worker of a batch
-  until the batch ends, and a batch here is a quarter of the die's
-  workers: the router deals its clips of 7 x 7 global-route cells to four
-  interleaved groups and caps a batch at a size that is a constant of the
-  router, not a setting of `detailed_route`. At the global router's fixed
-  cell of 15 track pitches (a grid of 803 x 206 cells of 0.57 um, run F1)
-  the die has 3,450 clips, about 870 to a group, so each group ran as one
-  batch (record R4). No setting of this router lowers the peak.
+  [signoff/pending](signoff/pending)): with the route in steps of clips of
+  14 GCells, the detailed route peaked at 28.0 GB on 8 threads without
+  swap (R6), against 40 GB. The ECO routes use the same steps but have not
+  yet run with them; before the change they peaked at 47.8 GB with a swap
+  file made by hand (E11). The router keeps every worker's check data
+  until its batch ends, and a batch is every fourth clip of the die, up to
+  1,024 workers. Each worker's data covers its clip grown by 2 um a side,
+  so at 7 GCells (3.99 um) a batch of about 870 clips held 47.8 GB, and at
+  14 GCells a batch of about 218 clips holds about 56% of that area
+  (record REL1).
 - Each ECO route runs the router's pin access twice, once for the search
   for stale wire ends and once inside `detailed_route` (10.5 minutes each,
   record E11).
