@@ -763,14 +763,14 @@ Open items
    * - Item
      - Figure
      - Run
-   * - The router's peak memory in the ECO routes has not been measured
-       since the routes run in steps of larger clips. Before the change
-       the detailed route and both ECO routes peaked over the limit of
-       40 GB and ran with a swap file made by hand. With the steps the
-       detailed route stays under it without swap.
-     - 28.0 GB in R6 with the steps; 47.8 GB in R5 and in both ECO routes
-       of E11 before them
-     - R6 (REL1), R5, E11
+   * - The router's peak memory in the second ECO round has not been
+       measured since the routes run in steps of larger clips. Before the
+       change the detailed route and both ECO routes peaked over the limit
+       of 40 GB and ran with a swap file made by hand. With the steps the
+       detailed route and the first ECO route stay under it without swap.
+     - 28.0 GB in R6 and 29.7 GB in REL1's first ECO route with the steps;
+       47.8 GB in R5 and in both ECO routes of E11 before them
+     - R6 and REL1, R5, E11
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
      - up to 59.6 ps at the inputs and 16.4 ps at the outputs, at SS
@@ -791,9 +791,10 @@ Open items
      - SO3
    * - The release run (``make signoff`` from a clean checkout, REL1)
        has not finished. It repeats run F1 byte for byte up to global
-       routing and routed clean (R6), and was stopped in the first ECO
-       round. The hand-off views above come from E11's final database,
+       routing, routed clean (R6) with its first ECO round, and was
+       stopped in the second ECO round. The hand-off views above come from E11's final database,
        built in two runs in one build folder (F1, then E11).
      - about 12,600 s from an empty build folder through the detailed
-       route; about 4.5 hours left at E11's and SO8's times
+       route, 4,662 s for the first ECO round; about 3 hours left at E11's
+       and SO8's times
      - REL1; F1, E11 and SO8

@@ -5,8 +5,10 @@ Run REL1 is ``make signoff NUM_THREADS=8 SIGNOFF_JOBS=13
 SIGNOFF_FLAGS=--record`` in a fresh clone of commit ea6e720, with an empty
 build folder (a link to an empty cache folder), no swap file (``swapon
 --show`` printed nothing at the start) and an environment of only ``HOME``
-(an empty folder) and ``PATH``. It started at 18:09 UTC and was still
-running when this record was written.
+(an empty folder) and ``PATH``. It started at 18:09 UTC. By the end of
+the working period it had routed the design clean and finished the first
+ECO round, each route under 30 GB without swap, and it was stopped in the
+second ECO round.
 
 Commit ccf7854 changed one stage for it. The detailed route and each ECO
 route run the router's passes in steps on clips of 14 GCells in place of
@@ -114,17 +116,50 @@ longer climbs by batches to the machine's limit: from the end of the first
 pass's first batch to the end of the route it stayed between 20.7 and
 27.9 GB (samples every 30 s).
 
+First ECO round
+---------------
+
 The first ECO round's timing before its repair matches E10's on R5
 (``reports/eco_before_summary.txt``): setup -33.4 ps at SS (E10 -32.5) and
 hold -14.5 ps at FF (E10 -15.3). The round changed 1,314 cells (E11: 1,065)
-and routes 4,791 nets again.
+and routed 4,791 nets again. Its estimate after the repair was +7.7 ps of
+setup at SS and +6.0 ps of hold at FF (E11: +8.0 and +6.0). The search for
+wire ends on GCell edges listed 64 pins on 63 nets (E11: 120 on 119), since
+the clips of R6 end on every 14th GCell edge.
+
+The round's route ran in one session with the same steps, incremental in
+its first three passes, and ended with no violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - E11 round 1, clips of 7: violations (time)
+     - REL1 round 1, clips of 14: violations (time)
+   * - 0
+     - 17,785 (21 min)
+     - 12,595 (16 min)
+   * - 1
+     - 1,301 (22 min)
+     - 1,861 (13 min)
+   * - 2
+     - 751 (5 min)
+     - 1,148 (6 min)
+   * - 3 and on
+     - 30, 0 (3 min)
+     - 44, 4, 4, 0 (6 min)
+   * - session, peak memory
+     - 4,547 s, 47,812 MB (with swap)
+     - 3,998 s, 29,670 MB (no swap)
+
+Both pin accesses of the session still took 12.2 and 11.5 minutes.
 
 Not done in this run
 --------------------
 
-The run was stopped at the end of the working period, in the first ECO
-round's route. The ECO routes' memory with the steps, the second ECO
-round, the finish stage, the sign-off and the own scripts have not run
-here. Since every stage is redone only when the content of its inputs
-changes, ``make signoff`` in the same clone goes on from the last stage
-written.
+The run was stopped at the end of the working period, in the second ECO
+round. The second round's route, the finish stage, the sign-off and the
+own scripts have not run here. Since every stage is redone only when the
+content of its inputs changes, ``make signoff`` in the same clone goes on
+from the last stage written (``5_5_eco.odb``), also after the clone is
+brought forward to a later commit whose flow files are the same.

@@ -40,7 +40,8 @@ they run the router's passes in steps on clips of 14 GCells in place of its
 own 7, which bounds the router's memory (`flow/route_steps.tcl`). SO8 signs
 off the database of the flow before that change. The first database of the
 changed flow is being built by the release run REL1, which has routed the
-design clean at 28.0 GB without swap and has not yet reached its sign-off
+design clean at 28.0 GB and its first ECO round at 29.7 GB, without swap,
+and has not yet reached its sign-off
 ([runs/rel1_release_run.rst](runs/rel1_release_run.rst)).
 
 Version 1.0 has **not** been released: the release run from a clean checkout
@@ -62,8 +63,8 @@ has not finished (see the open items).
 | Data slew | 320 ps | 302.0 ps at SS, 290.6 at TT, 287.6 at FF | SO8, 166694c |
 | Output capacitance | Liberty's limit | 16.98 fF worst against 23.04 | SO8, 166694c |
 | Port skew of clk | 50 ps | 29.7 ps at SS | SO8, 166694c |
-| Detailed-route violations | 0 | 0 (route R5; both ECO routes of E11); 0 in sign-off's routing check; 0 in route R6 of the changed flow | R5, E11, SO8; R6 (REL1), ea6e720 |
-| Router peak memory | under 40 GB without swap | 28.0 GB for the detailed route with the steps, no swap, 8 threads; the ECO routes with the steps not yet measured (47.8 GB in R5 and both ECO routes of E11 before the change, with swap) | R6 (REL1), ea6e720; R5, E11 |
+| Detailed-route violations | 0 | 0 (route R5; both ECO routes of E11); 0 in sign-off's routing check; 0 in route R6 and the first ECO route of the changed flow | R5, E11, SO8; R6 and REL1, ea6e720 |
+| Router peak memory | under 40 GB without swap | with the steps, no swap, 8 threads: 28.0 GB for the detailed route, 29.7 GB for the first ECO round's route; the second round's not yet measured (47.8 GB in R5 and both ECO routes of E11 before the change, with swap) | R6 and REL1, ea6e720; R5, E11 |
 | Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO8; the 20 seeds at 5e6fa21 |
 | Power, `test=workload`, TT | | 232.6 mW, the SRAMs at their stated figures (an estimate) | SO8, 166694c |
 | Static IR drop | 3% per rail | VDD 2.17%, VSS 1.85%; an estimate, as power | SO8, 166694c |
@@ -88,19 +89,20 @@ Open items:
 
 - Release 1.0: the release run REL1 (`make signoff` in a clean clone of
   ea6e720 with an empty build folder, no swap file) was stopped at the end
-  of the working period in the first ECO round's route. Its stages up to
-  global routing repeat run F1 byte for byte, and its detailed route R6
-  ended with no violation. Left to run: both ECO rounds, the finish stage,
-  the sign-off and the own scripts, about 4.5 hours at E11's and SO8's
-  times. `make signoff` in the same clone goes on from the last stage
+  of the working period in the second ECO round. Its stages up to global
+  routing repeat run F1 byte for byte, and its detailed route R6 and its
+  first ECO round's route ended with no violation. Left to run: the second
+  ECO round, the finish stage, the sign-off and the own scripts, about 3
+  hours at E11's and SO8's times. `make signoff` in the same clone goes on from the last stage
   written, since a stage is redone only when its inputs' content changes.
   `signoff run --release` waits for the pending row below.
 - Router memory (the project's own row of
   [signoff/pending](signoff/pending)): with the route in steps of clips of
   14 GCells, the detailed route peaked at 28.0 GB on 8 threads without
-  swap (R6), against 40 GB. The ECO routes use the same steps but have not
-  yet run with them; before the change they peaked at 47.8 GB with a swap
-  file made by hand (E11). The router keeps every worker's check data
+  swap (R6), against 40 GB, and the first ECO round's route at 29.7 GB
+  (REL1). The second round's route uses the same steps but has not yet
+  run with them. Before the change the routes peaked at 47.8 GB with a swap
+  file made by hand (R5, E11). The router keeps every worker's check data
   until its batch ends, and a batch is every fourth clip of the die, up to
   1,024 workers. Each worker's data covers its clip grown by 2 um a side,
   so at 7 GCells (3.99 um) a batch of about 870 clips held 47.8 GB, and at
