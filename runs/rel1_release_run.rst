@@ -154,6 +154,11 @@ its first three passes, and ended with no violation:
 
 Both pin accesses of the session still took 12.2 and 11.5 minutes.
 
+Extracted after that route (``reports/eco2_before_summary.txt``), setup was
++6.1 ps at SS and hold -0.4 ps at FF on one endpoint, against +6.6 and
+-0.3 ps after E11's first round. The second round's repair then changed 49
+cells and left 125 nets to route again.
+
 Not done in this run
 --------------------
 

@@ -50,4 +50,4 @@ E11,2026-12-26,6a33970,"both ECO rounds by make on the route of R5 (F1), finish 
 SO8,2026-12-26,166694c,"full sign-off (signoff run --record) on the final database of E11, beside make handoff and the own scripts: SIGNOFF PASS, 28 checks passed; every own step and its test passed",+6.5,0,+2.7 (FF),0 (F1),0 (routing and DRC deck),24182.7,141707,so8_signoff.rst,4635,14989
 R6,2026-12-26,ea6e720,"detailed route of REL1 in steps on clips of 14 GCells (flow/route_steps.tcl): 0 violations after 6 passes, no swap; timing as extracted before the first ECO round",-33.4 before ECO,-492.5 before ECO,-14.5 (FF) before ECO,,0,24090.6,140533,rel1_release_run.rst,7735,27967
 REL1,2026-12-26,ea6e720,"release run (make signoff in a clean clone, empty build folder, no swap): every stage up to global routing byte-equal to F1, route R6 and the first ECO round clean; stopped in the second ECO round at the end of the working period",,,,,,,,rel1_release_run.rst,,29670
-E12,2026-12-26,ea6e720,"first ECO round of REL1 on route R6, its route in steps on clips of 14 GCells in one session (64 pins on 63 nets stripped by the search): 0 violations after 7 passes, no swap; slack as estimated after the repair",+7.7 (estimate),0 (estimate),+6.0 (FF estimate),,0,24188.2,141830,rel1_release_run.rst,4662,29670
+E12,2026-12-26,ea6e720,"first ECO round of REL1 on route R6, its route in steps on clips of 14 GCells in one session (64 pins on 63 nets stripped by the search): 0 violations after 7 passes, no swap; slack as extracted before the second round",+6.1,0,-0.4 (FF),,0,24188.2,141830,rel1_release_run.rst,4662,29670

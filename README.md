@@ -75,7 +75,7 @@ has not finished (see the open items).
 | Four-state reset simulation | no unknown control output | passes | SO8 (`make fourstate`) |
 | Hand-off views and checks | views built, port budgets, pins | built from E11's final database; budgets, pins and scan description pass | SO8 (`make handoff`), 166694c |
 | Flow run time, 8 threads | | 22,379 s to the GDS from an empty build folder (F1 and E11), sign-off 4,635 s; with the steps, about 12,600 s from an empty build folder through the detailed route | F1, E11, SO8; REL1, ea6e720 |
-| CI | about 20 minutes | 26 minutes (1,575 s) in a clean clone of 166694c, empty HOME, 8 threads, beside the end of SO8's routing check; 22 minutes (1,335 s) on ee95562 with nothing beside it | 166694c, ee95562 |
+| CI | about 20 minutes | 26 minutes (1,579 s) in a clean clone of bf48067, empty HOME, 8 threads, beside REL1's second ECO round; 22 minutes (1,335 s) on ee95562 with nothing beside it | bf48067, ee95562 |
 
 SO8's results, by check: lock, size, design, structure, placement, equiv,
 crossings, grid, bench, coverage, drc, gatesim, lvs, mutants, macros,
