@@ -51,3 +51,4 @@ SO8,2026-12-26,166694c,"full sign-off (signoff run --record) on the final databa
 R6,2026-12-26,ea6e720,"detailed route of REL1 in steps on clips of 14 GCells (flow/route_steps.tcl): 0 violations after 6 passes, no swap; timing as extracted before the first ECO round",-33.4 before ECO,-492.5 before ECO,-14.5 (FF) before ECO,,0,24090.6,140533,rel1_release_run.rst,7735,27967
 REL1,2026-12-26,ea6e720,"release run (make signoff in a clean clone, empty build folder, no swap): every stage up to global routing byte-equal to F1, route R6 and the first ECO round clean; stopped in the second ECO round at the end of the working period",,,,,,,,rel1_release_run.rst,,29670
 E12,2026-12-26,ea6e720,"first ECO round of REL1 on route R6, its route in steps on clips of 14 GCells in one session (64 pins on 63 nets stripped by the search): 0 violations after 7 passes, no swap; slack as extracted before the second round",+6.1,0,-0.4 (FF),,0,24188.2,141830,rel1_release_run.rst,4662,29670
+E13,2026-12-27,908bc61,"second ECO round of REL1 (49 cells, 125 nets; 41 pins on 39 nets stripped by the search), its route in steps on clips of 14 GCells in one session: 0 violations after 6 passes, no swap; finish and GDS; flow's final report",+6.3,0,+5.3 (FF),,0,24191.7,141879,rel1_release_run.rst,5310,28641
