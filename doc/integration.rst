@@ -13,16 +13,18 @@ function, clocks and resets in *Scilla-RQD specification*. These notes give
 what the die and the neighbours must provide and what the hand-off views
 contain. Every figure that comes from the layout names its run.
 
-The tables give the figures of run SO8 at commit 166694c, taken from the
-final database of run E11. That database is the detailed route of run F1
-(run R5, RTL of commit 5e6fa21) with both ECO rounds of commit 6a33970, each
-routed again to 0 violations. SO8 passed every check of the sign-off
-command on it, and the hand-off views were built from the same database. A
-layout figure names SO8 together with E11 in its run column, and a figure
-that the floorplan fixes names SO8 alone. A row that SO8 does not cover
-names the run that gave it (SO3 with the route of run R4 finished without
-the ECO, or SO1 at commit 8aa1edf). What remains open is listed under
-`Open items`_.
+The tables give the figures of run SO9, taken from the final database of the
+release run REL1. REL1 ran ``make signoff`` from a clean checkout. Its
+detailed route (run R6, routed in steps of 14-GCell clips) and first ECO
+round (E12) were built at commit ea6e720, and the run was finished with the
+second ECO round (E13) at commit 908bc61, whose flow, RTL, constraint and
+check files are those of ea6e720. SO9, the sign-off step of REL1, passed
+every check of the sign-off command on that database, and the hand-off views
+were built from the same database in the same run. A layout figure names SO9
+together with REL1 in its run column, and a figure that the floorplan fixes
+names SO9 alone. A row that SO9 does not cover names the run that gave it
+(SO3 with the route of run R4 finished without the ECO, or SO1 at commit
+8aa1edf). What remains open is listed under `Open items`_.
 
 Outline
 -------
@@ -38,14 +40,14 @@ facing the link layer. Coordinates count from the die's lower left corner.
      - Run
    * - Die (the abstract's outline)
      - 458.244 x 117.720 um, 53,944 um2
-     - SO8
+     - SO9
    * - Core
      - 453.924 x 113.400 um, 2.16 um inside every die edge; rows of 0.27 um
        and sites of 0.054 um
      - fixed at RTL freeze
    * - Signal layers
      - M1 to M7, all obstructed over the whole outline
-     - SO8
+     - SO9
 
 Pins
 ----
@@ -68,26 +70,26 @@ edges and south to north on the east and west edges.
    * - ``lnk_flit[127:0]``, then ``lnk_marker[0]``
      - 2.556, 102.732
      - 0.772
-     - SO8
+     - SO9
    * - ``lnk_flit[255:128]``, then ``lnk_marker[1]``
      - 103.548, 203.724
      - 0.772
-     - SO8
+     - SO9
    * - ``lnk_flit[383:256]``, then ``lnk_marker[2]``, split around the
        controls (a gap from 224.556 to 233.676)
      - 204.492, 304.720
      - 0.772
-     - SO8
+     - SO9
    * - controls: ``rst_n``, ``lnk_valid``, ``lnk_token``,
        ``lnk_retry_req``, ``lnk_retry_seq[5:0]``, ``clk`` (at 229.136, on
        M7), ``lnk_retry_seq[7:6]``, ``lnk_ack_seq[7:0]``
      - 225.132, 233.104
      - about 0.4
-     - SO8
+     - SO9
    * - ``lnk_flit[511:384]``, then ``lnk_marker[3]``
      - 305.484, 405.708
      - 0.772
-     - SO8
+     - SO9
 
 .. list-table:: South edge, vault switch, positions in x
    :header-rows: 1
@@ -101,7 +103,7 @@ edges and south to north on the east and west edges.
      - N = 0: 2.316, 102.992; N = 1: 103.308, 203.984; N = 2: 204.300,
        304.976; N = 3: 305.244, 405.904
      - 0.308 (``vs_q1_cmd`` 0.316)
-     - SO8
+     - SO9
 
 .. list-table:: East edge, tracking read port and register port, positions in y
    :header-rows: 1
@@ -115,13 +117,13 @@ edges and south to north on the east and west edges.
        ``trk_rd_release``, ``trk_rd_valid``
      - 2.316, 90.828
      - 0.29 to 0.32
-     - SO8
+     - SO9
    * - ``reg_ack``, ``reg_addr``, ``reg_clk`` (at 96.012, on M4),
        ``reg_rdata``, ``reg_req``, ``reg_rst_n``, ``reg_wdata``,
        ``reg_write``
      - 91.088, 115.408
      - 0.29 to 0.32
-     - SO8
+     - SO9
 
 .. list-table:: West edge, test, positions in y
    :header-rows: 1
@@ -133,12 +135,12 @@ edges and south to north on the east and west edges.
    * - ``test_mode`` (M4), ``scan_en`` (M6)
      - 3.756, 6.864
      -
-     - SO8
+     - SO9
    * - ``scan_in[i]`` on M4 and ``scan_out[i]`` on M6 beside it, for i = 0
        to 16
      - 10.044, 114.000
      - 6.27 to 6.29 from chain to chain
-     - SO8
+     - SO9
 
 Keep-outs and power grid
 ------------------------
@@ -176,13 +178,13 @@ its own share of that grid, and its supply pins are its M9 straps.
        4.96 + 21.6k and x = 2.888 to 446.232, VDD from y = 5.36 + 21.6k to
        6.96 + 21.6k and x = 3.544 to 446.888, k = 0 to 5
      - 1.6 at 21.6 per net
-     - SO8
+     - SO9
    * - M9
      - vertical straps, the supply pins: VSS from x = 3.36 + 21.6k to
        4.96 + 21.6k, VDD from 5.36 + 21.6k to 6.96 + 21.6k, k = 0 to 20,
        each from y = 2.151 to 115.569
      - 1.6 at 21.6 per net
-     - SO8
+     - SO9
 
 The die's M9 straps join the block on its pins. The block's M8 straps are not
 in the abstract, so any M8 strap of the die that crosses the outline must lie
@@ -207,8 +209,8 @@ starts the flow. Each openroad session reads one corner.
    * - GDS
      - ``scilla_rqd.gds``
      - the final stage's GDS with fill, streamed by KLayout from the final
-       DEF; in run SO8 the same file (by SHA-256) as the final GDS that the
-       sign-off configuration names
+       DEF; in run REL1 the same file (by SHA-256) as the final GDS that
+       run SO9 signed off
      -
    * - Abstract LEF
      - ``scilla_rqd.lef``
@@ -260,7 +262,7 @@ has ``make handoff-scan-test``):
   block's flat timing at the same corner (section `Timing models`_).
 * ``scilla_rqd_pins.txt`` reads the abstract and the GDS in KLayout and
   checks the outline and every pin's layer, shape, place and label against
-  the final database. In run SO8 all 2,303 pin shapes of the 2,263 ports
+  the final database. In run REL1 all 2,303 pin shapes of the 2,263 ports
   match in both views.
 
 Timing models
@@ -302,12 +304,12 @@ from its late arrival for setup and its early arrival for hold.
      - ``clk``, chain 16 on ``reg_clk``
      - 500 ps in func, 4.0 ns in shift
 
-In run SO8 every port meets its budget on every model. The table gives each
+In run REL1 every port meets its budget on every model. The table gives each
 group's worst slack on the model and in the block's flat timing with the
 derates and drivers as signed off, at the setup corner and for hold at the
 fast corner. At every corner the model agrees with flat timing taken without
 derates and drivers to within 11.6 ps at the outputs, and at the inputs to
-the 0.1 ps that the check reports (run SO8). The check allows 15 ps. The
+the 0.1 ps that the check reports (run REL1). The check allows 15 ps. The
 difference to the signed-off flat timing is what the model leaves out, and
 the die must cover it with its own derates.
 
@@ -319,45 +321,45 @@ the die must cover it with its own derates.
      - Hold at FF, model / signed off (ps)
      - Run
    * - ``lnk_*`` inputs
-     - 352.4 / 306.6
-     - 23.3 / 5.8
-     - SO8, E11
+     - 360.0 / 314.8
+     - 27.0 / 5.7
+     - SO9, REL1
    * - ``lnk_*`` outputs
-     - 262.5 / 254.3
-     - no model arc / 49.0
-     - SO8, E11
+     - 261.7 / 253.6
+     - no model arc / 48.2
+     - SO9, REL1
    * - ``vs_*`` inputs
-     - 331.1 / 271.5
-     - 32.4 / 13.0
-     - SO8, E11
+     - 304.5 / 248.8
+     - 32.3 / 13.2
+     - SO9, REL1
    * - ``vs_*`` outputs
-     - 259.0 / 242.6
-     - no model arc / 33.5
-     - SO8, E11
+     - 267.2 / 249.9
+     - no model arc / 35.5
+     - SO9, REL1
    * - ``trk_*`` inputs
-     - 264.6 / 218.5
-     - 28.9 / 8.5
-     - SO8, E11
+     - 261.8 / 215.8
+     - 29.6 / 8.8
+     - SO9, REL1
    * - ``trk_*`` outputs
-     - 220.2 / 218.1
-     - no model arc / 33.8
-     - SO8, E11
+     - 220.1 / 218.0
+     - no model arc / 34.4
+     - SO9, REL1
    * - ``reg_*`` inputs
-     - 5,841.5 / 5,813.3
-     - 16.1 / 9.8
-     - SO8, E11
+     - 5,841.2 / 5,818.5
+     - 15.4 / 9.9
+     - SO9, REL1
    * - ``reg_*`` outputs
-     - 5,815.2 / 5,817.1
-     - no model arc / 40.4
-     - SO8, E11
+     - 5,816.0 / 5,818.0
+     - no model arc / 41.3
+     - SO9, REL1
    * - ``scan_in``
-     - 279.0 / 227.5
-     - 28.3 / 5.8
-     - SO8, E11
+     - 275.3 / 221.7
+     - 30.4 / 7.0
+     - SO9, REL1
    * - ``scan_out``
-     - 299.7 / 303.3
-     - no model arc / 52.5
-     - SO8, E11
+     - 298.3 / 301.9
+     - no model arc / 52.2
+     - SO9, REL1
 
 The models carry only the latest clock-to-output of each output, so hold at
 a neighbour's inputs must be taken from the flat figures above, or from
@@ -384,20 +386,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 301.7
-     - 274.7, 338.5
-     - 63.8
-     - SO8, E11
+     - 300.3
+     - 273.4, 333.0
+     - 59.6
+     - SO9, REL1
    * - TT
-     - 240.1
-     - 220.7, 272.4
-     - 51.7
-     - SO8, E11
+     - 238.9
+     - 218.9, 267.4
+     - 48.5
+     - SO9, REL1
    * - FF
-     - 208.6
-     - 192.7, 239.0
-     - 46.3
-     - SO8, E11
+     - 207.5
+     - 190.6, 234.5
+     - 43.9
+     - SO9, REL1
 
 .. list-table:: ``clk`` at SS by sink class
    :header-rows: 1
@@ -410,22 +412,22 @@ same.
      - Run
    * - registers on the free tree
      - 6,866
-     - 301.0
-     - 274.7, 331.4
-     - 56.7
-     - SO8, E11
+     - 300.7
+     - 273.9, 330.0
+     - 56.0
+     - SO9, REL1
    * - gated registers
      - 26,611
-     - 301.9
-     - 283.0, 338.5
-     - 55.5
-     - SO8, E11
+     - 300.2
+     - 282.6, 333.0
+     - 50.4
+     - SO9, REL1
    * - SRAM clock pins (estimate)
      - 48
-     - 293.3
-     - 276.5, 329.8
-     - 53.3
-     - SO8, E11
+     - 292.5
+     - 273.4, 328.4
+     - 55.0
+     - SO9, REL1
 
 .. list-table:: ``reg_clk``, all 85 sinks
    :header-rows: 1
@@ -436,20 +438,20 @@ same.
      - Skew (ps)
      - Run
    * - SS
-     - 97.1
-     - 87.1, 99.6
-     - 12.5
-     - SO8, E11
+     - 96.2
+     - 86.6, 98.6
+     - 12.0
+     - SO9, REL1
    * - TT
-     - 72.7
-     - 65.1, 74.7
-     - 9.6
-     - SO8, E11
+     - 72.0
+     - 64.8, 73.9
+     - 9.1
+     - SO9, REL1
    * - FF
-     - 60.6
-     - 54.3, 62.3
-     - 8.0
-     - SO8, E11
+     - 60.0
+     - 54.1, 61.6
+     - 7.5
+     - SO9, REL1
 
 .. list-table:: ``reg_clk`` at SS by sink class
    :header-rows: 1
@@ -462,25 +464,25 @@ same.
      - Run
    * - registers on the free tree
      - 6
-     - 87.3
-     - 87.1, 87.4
+     - 86.8
+     - 86.6, 86.9
      - 0.3
-     - SO8, E11
+     - SO9, REL1
    * - gated registers
      - 79
-     - 97.8
-     - 92.3, 99.6
-     - 7.3
-     - SO8, E11
+     - 96.9
+     - 91.2, 98.6
+     - 7.4
+     - SO9, REL1
 
 The gate balance works for each clock on its own, so the ``reg_clk`` gates
 carry none of the delay buffers of the ``clk`` tree, and the gated registers
-of ``reg_clk`` arrive about 10.5 ps after its free-running ones (run SO8).
+of ``reg_clk`` arrive about 10.1 ps after its free-running ones (run REL1).
 
 The clock report gives every class at every corner and mode. The limits are
 80 ps of skew over all sinks of a clock, 350 ps of insertion at every sink
 and 60 ps of slew at every tree pin. The models' insertion arcs are taken
-without the derates and drivers (``clk`` 254.0 to 353.3 ps at SS, run SO8).
+without the derates and drivers (``clk`` 253.3 to 347.8 ps at SS, run REL1).
 
 Resets
 ------
@@ -623,7 +625,7 @@ Scan
 
 The 17 chains never mix clocks. Every register is on a chain except the two
 stages of each of the five synchronizers (10 flops), which leaves 33,552
-scan cells in run SO8. Every stage is the kit's ``SDFHx1``, whose only output
+scan cells in run REL1. Every stage is the kit's ``SDFHx1``, whose only output
 is inverted, so ``scan_out`` shows the complement of what entered
 ``scan_in`` when the chain's length is odd. The order of every chain is in
 the scan description.
@@ -640,12 +642,12 @@ the scan description.
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
      - 2,091 (chain 0) or 2,092
-     - SO8
+     - SO9
    * - 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``reg_clk``
      - 81
-     - SO8
+     - SO9
 
 .. list-table:: Protocol
    :header-rows: 1
@@ -670,7 +672,7 @@ the scan description.
 while both clocks are stopped. ``test_mode`` takes the resets past their
 synchronizers to the pins. In shift every scan port has a budget of 4.0 ns
 in the 10 ns period. A shift simulation of the final netlist passed through
-all 17 chains (2,348 cycles, run SO8).
+all 17 chains (2,348 cycles, run REL1).
 
 Power and IR drop
 -----------------
@@ -689,26 +691,30 @@ rail, and the die grid's drop up to those pins adds to it.
      - Budget
      - Run
    * - Power at TT, func
-     - 232.6 mW (estimate)
+     - 232.5 mW (estimate)
      -
-     - SO8, E11
+     - SO9, REL1
    * - IR drop, VDD
      - 2.17% (15.2 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO8, E11
+     - SO9, REL1
    * - IR drop, VSS
      - 1.85% (12.9 mV) (estimate)
      - 3% (21 mV at 0.7 V)
-     - SO8, E11
+     - SO9, REL1
 
 Timing and size
 ---------------
 
 Sign-off times setup and hold in func and shift at SS, TT and FF, on the
-extracted parasitics with 5% derates (10% on the SRAMs). The worst setup and
-hold paths run from register to register, so their slack does not rest on
-the SRAM view. Port skew is the largest distance of a port register's clock
-arrival from the mean arrival at the registers.
+extracted parasitics with 5% derates (10% on the SRAMs). The worst setup
+path and the worst hold paths at TT and SS run from register to register, so
+their slack does not rest on the SRAM view. The worst hold path at FF ends at
+the write data of an SRAM, so its slack is an estimate. The worst hold path
+at FF from register to register has +6.0 ps of slack (run SO9, REL1), and
+the port paths are given under `Timing models`_. Port skew is the largest
+distance of a port register's clock arrival from the mean arrival at the
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -718,25 +724,25 @@ arrival from the mean arrival at the registers.
      - Limit
      - Run
    * - Setup at SS, worst slack
-     - +6.5 ps
+     - +6.3 ps
      - 0
-     - SO8, E11
+     - SO9, REL1
    * - Hold at FF / TT / SS, worst slack
-     - +2.7 / +11.7 / +23.3 ps
+     - +5.3 (estimate) / +13.2 / +24.1 ps
      - 0
-     - SO8, E11
+     - SO9, REL1
    * - Port skew of ``clk`` at SS
-     - 29.7 ps
+     - 29.6 ps
      - 50 ps
-     - SO8, E11
+     - SO9, REL1
    * - Placed cells, cell area
-     - 141,760, 24,182.7 um2
+     - 141,932, 24,194.1 um2
      -
-     - SO8, E11
+     - SO9, REL1
    * - Utilisation after placement
      - 52.91%
      - 52% +/- 1
-     - SO8, F1's placement
+     - SO9 (make targets), F1's placement
 
 Estimates
 ---------
@@ -763,22 +769,14 @@ Open items
    * - Item
      - Figure
      - Run
-   * - The router's peak memory in the second ECO round has not been
-       measured since the routes run in steps of larger clips. Before the
-       change the detailed route and both ECO routes peaked over the limit
-       of 40 GB and ran with a swap file made by hand. With the steps the
-       detailed route and the first ECO route stay under it without swap.
-     - 28.0 GB in R6 and 29.7 GB in REL1's first ECO route with the steps;
-       47.8 GB in R5 and in both ECO routes of E11 before them
-     - R6 and REL1, R5, E11
    * - The models leave out the derates and drivers, so signed-off flat
        timing reads less slack at the ports
-     - up to 59.6 ps at the inputs and 16.4 ps at the outputs, at SS
-     - SO8, E11
+     - up to 55.7 ps at the inputs and 17.3 ps at the outputs, at SS
+     - SO9, REL1
    * - The models give only the latest clock-to-output, and ``VDD`` and
        ``VSS`` as inputs without arcs
      -
-     - SO8
+     - SO9, REL1
    * - No capture mode is signed off: the timing modes are func
        (``scan_en`` and ``test_mode`` low) and shift (both high)
      -
@@ -789,12 +787,3 @@ Open items
        command staging FIFO.
      - 99.98 to 99.99% of quads, against 100% in the workload run
      - SO3
-   * - The release run (``make signoff`` from a clean checkout, REL1)
-       has not finished. It repeats run F1 byte for byte up to global
-       routing, routed clean (R6) with its first ECO round, and was
-       stopped in the second ECO round. The hand-off views above come from E11's final database,
-       built in two runs in one build folder (F1, then E11).
-     - about 12,600 s from an empty build folder through the detailed
-       route, 4,662 s for the first ECO round; about 3 hours left at E11's
-       and SO8's times
-     - REL1; F1, E11 and SO8

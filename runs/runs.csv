@@ -49,6 +49,8 @@ E10,2026-12-26,d9d3293,"first ECO round on the route of R5; its route stopped on
 E11,2026-12-26,6a33970,"both ECO rounds by make on the route of R5 (F1), finish and GDS; each ECO route in one session after the search for wire ends on GCell edges (120 and 61 pins); 0 violations",+6.5,0,+2.7 (FF),,0,24180.4,141707,e11_eco.rst,9655,47817
 SO8,2026-12-26,166694c,"full sign-off (signoff run --record) on the final database of E11, beside make handoff and the own scripts: SIGNOFF PASS, 28 checks passed; every own step and its test passed",+6.5,0,+2.7 (FF),0 (F1),0 (routing and DRC deck),24182.7,141707,so8_signoff.rst,4635,14989
 R6,2026-12-26,ea6e720,"detailed route of REL1 in steps on clips of 14 GCells (flow/route_steps.tcl): 0 violations after 6 passes, no swap; timing as extracted before the first ECO round",-33.4 before ECO,-492.5 before ECO,-14.5 (FF) before ECO,,0,24090.6,140533,rel1_release_run.rst,7735,27967
-REL1,2026-12-26,ea6e720,"release run (make signoff in a clean clone, empty build folder, no swap): every stage up to global routing byte-equal to F1, route R6 and the first ECO round clean; stopped in the second ECO round at the end of the working period",,,,,,,,rel1_release_run.rst,,29670
+REL1,2026-12-27,ea6e720 and 908bc61,"release run (make signoff in a clean clone, empty build folder, no swap, only HOME and PATH), resumed once across a stop at 908bc61 with the same flow files: stages to global routing byte-equal to F1, route R6 and both ECO rounds (E12, E13) clean, sign-off SO9 SIGNOFF PASS, every own script and hand-off check passed; time from an empty folder to the GDS 22,537 s",+6.3,0,+5.3 (FF),0 (F1),0,24194.1,141932,rel1_release_run.rst,32851,29670
 E12,2026-12-26,ea6e720,"first ECO round of REL1 on route R6, its route in steps on clips of 14 GCells in one session (64 pins on 63 nets stripped by the search): 0 violations after 7 passes, no swap; slack as extracted before the second round",+6.1,0,-0.4 (FF),,0,24188.2,141830,rel1_release_run.rst,4662,29670
 E13,2026-12-27,908bc61,"second ECO round of REL1 (49 cells, 125 nets; 41 pins on 39 nets stripped by the search), its route in steps on clips of 14 GCells in one session: 0 violations after 6 passes, no swap; finish and GDS; flow's final report",+6.3,0,+5.3 (FF),,0,24191.7,141879,rel1_release_run.rst,5310,28641
+SO9,2026-12-27,908bc61,"sign-off step of REL1 (signoff run --record -j 13) on its final database: SIGNOFF PASS, 28 checks passed; signoff/pending held only the project's router-memory row",+6.3,0,+5.3 (FF),0 (F1),0 (routing and DRC deck),24194.1,141932,rel1_release_run.rst,6677,
+SO10,2026-12-27,9661ed9,"release bars (signoff run --release -j 13, own --out) on REL1's final database with signoff/pending empty: SIGNOFF PASS, 29 checks passed (record among them)",+6.3,0,+5.3 (FF),0 (F1),0 (routing and DRC deck),24194.1,141932,rel1_release_run.rst,6436,17091

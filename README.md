@@ -9,75 +9,70 @@ tracking table and queues the blocks for the vault switch in four quadrant
 queues. It is a flat ASAP7 block at 1.0 GHz with 24 SRAM macros, taken from
 SystemVerilog to layout by the project's own Yosys and OpenROAD flow.
 
-![placement and power grid of run E11](doc/images/final.png)
+![placement and power grid of run REL1](doc/images/final.png)
 
-The picture shows the placed cells of the final database (run F1's route
-with both ECO rounds of run E11), its 24 SRAM macros by unit on the south
-edge and at the east end, and the M8 and M9 power straps. Signal wires are
-left out.
+The picture shows the placed cells of the final database (release run
+REL1: route R6 with the ECO rounds E12 and E13), its 24 SRAM macros by unit
+on the south edge and at the east end, and the M8 and M9 power straps.
+Signal wires are left out. It is drawn by `make doc-image` (`flow/image.tcl`).
 
 ## Status
 
-The design is **signed off**: run SO8 (`signoff run
-signoff/scilla_rqd.toml --record`, commit 166694c) gave **SIGNOFF PASS**,
-28 checks passed, with no row of the command's checks pending. Every own script of `make signoff`
-passed beside it, each also failing on its bad input, and so did `make
-handoff` and its checks. Record: [runs/so8_signoff.rst](runs/so8_signoff.rst).
+The design is **signed off** and released as version 1.0. The release run
+REL1, `make signoff` in a clean clone with an empty build folder and no
+swap file, built the final database and gave **SIGNOFF PASS** in its
+sign-off step, run SO9 (28 checks passed, nothing pending). Every own
+script of `make signoff` passed, each also failing on its bad input, and
+so did `make handoff` and its checks. With `signoff/pending` empty,
+`signoff run signoff/scilla_rqd.toml --release` on the same database gave
+**SIGNOFF PASS** with the release bars (29 checks passed) (run SO10). Record:
+[runs/rel1_release_run.rst](runs/rel1_release_run.rst).
 
-The final database is built by the flow of commit 6a33970 (RTL of 5e6fa21).
-Run F1 took it from an empty build folder to a clean detailed route (commit
-d9d3293, route R5; [runs/f1_full_flow.rst](runs/f1_full_flow.rst)), and run
-E11 ran both ECO rounds, the finish stage and the GDS on that route (commit
-6a33970; [runs/e11_eco.rst](runs/e11_eco.rst)). The flow's inputs up to the
-route are the same at both commits, and only the ECO route changed between
-them. Before each ECO route it now strips and routes again the nets whose
-wires end on a GCell edge on a pin away from the pin's access points. Such
-pins had stopped every earlier ECO route with DRT-1231, at a cost of 14 to
-56 minutes a session. With the change each round routed in one session.
+REL1 ran at commit ea6e720 up to the first ECO round and was resumed
+after a stop of the working period at commit 908bc61, in the same clone
+and build folder. The two commits differ only in `README.md`, `doc/`,
+`runs/` and `signoff/pending`, and `make` redoes a stage only when its
+inputs' content changes, so the second part went on from the first ECO
+round's database. Every stage up to global routing gave the same database
+as the earlier run F1, byte for byte. The detailed route (R6) and both ECO
+routes (E12, E13) ran the router's passes in steps on clips of 14 GCells
+(`flow/route_steps.tcl`), which kept every route under 29 GB on 8 threads.
 
-Commit ccf7854 changed the detailed route and the ECO routes after SO8:
-they run the router's passes in steps on clips of 14 GCells in place of its
-own 7, which bounds the router's memory (`flow/route_steps.tcl`). SO8 signs
-off the database of the flow before that change. The first database of the
-changed flow is being built by the release run REL1, which has routed the
-design clean at 28.0 GB and its first ECO round at 29.7 GB, without swap,
-and has not yet reached its sign-off
-([runs/rel1_release_run.rst](runs/rel1_release_run.rst)).
-
-Version 1.0 has **not** been released: the release run from a clean checkout
-has not finished (see the open items).
+Release 1.0 is the commit that carries this README. Its RTL, constraints,
+flow and check files are those of ea6e720, and the figures below come from
+REL1 unless the run column names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Standard cells after synthesis | about 48,000 (estimate in the requirements) | 113,787 (33,562 flops, 343 clock gates); by unit in the specification, Microarchitecture, Size | S3, 5e6fa21 |
-| Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um, die 458.244 x 117.720 um | P7, 5e6fa21 |
-| Utilisation after placement | 52% +/- 1 | 52.91% | SO8 (`make targets`), 166694c |
-| SLVT share | at most 25% of cells | 8.49% | SO8 (`make targets`), 166694c |
-| Hold-buffer area | under 10% of cell area | 6.95% (the endpoint delay cells counted) | SO8 (`make targets`), 166694c |
-| Clock skew, all sinks of clk with SRAM pins | 80 ps | 63.8 ps at SS, 51.7 at TT, 46.3 at FF | SO8 (`make clock-report`, extracted), 166694c |
-| Insertion delay | at most 350 ps | 338.5 ps at SS, latest sink | SO8 (`make clock-report`), 166694c |
-| Clock-tree slew | 60 ps | 59.5 ps at SS | SO8 (`make clock-report`), 166694c |
-| Setup WNS / TNS, SS, func | 0 | +6.5 ps / 0 | SO8, 166694c |
-| Hold WNS, FF / TT / SS, func and shift | 0 | +2.7 / +11.7 / +23.3 ps | SO8, 166694c |
-| Output setup / hold | 0 | +218.6 ps at SS / +33.9 ps at FF | SO8, 166694c |
-| Data slew | 320 ps | 302.0 ps at SS, 290.6 at TT, 287.6 at FF | SO8, 166694c |
-| Output capacitance | Liberty's limit | 16.98 fF worst against 23.04 | SO8, 166694c |
-| Port skew of clk | 50 ps | 29.7 ps at SS | SO8, 166694c |
-| Detailed-route violations | 0 | 0 (route R5; both ECO routes of E11); 0 in sign-off's routing check; 0 in route R6 and the first ECO route of the changed flow | R5, E11, SO8; R6 and REL1, ea6e720 |
-| Router peak memory | under 40 GB without swap | with the steps, no swap, 8 threads: 28.0 GB for the detailed route, 29.7 GB for the first ECO round's route; the second round's not yet measured (47.8 GB in R5 and both ECO routes of E11 before the change, with swap) | R6 and REL1, ea6e720; R5, E11 |
-| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO8; the 20 seeds at 5e6fa21 |
-| Power, `test=workload`, TT | | 232.6 mW, the SRAMs at their stated figures (an estimate) | SO8, 166694c |
-| Static IR drop | 3% per rail | VDD 2.17%, VSS 1.85%; an estimate, as power | SO8, 166694c |
-| Cells, cell area after the ECO | | 141,707 (flow's final report), 24,182.7 um2 | E11, SO8 |
-| Tail flit to first block access | at most 11 cycles | 11 | SO8 |
-| Tracking read | at most 3 cycles | 3 | SO8 |
-| Scan shift, 17 chains | every chain | all 17 pass (2,348 cycles) | SO8 (`make scan-shift`), 166694c |
-| Four-state reset simulation | no unknown control output | passes | SO8 (`make fourstate`) |
-| Hand-off views and checks | views built, port budgets, pins | built from E11's final database; budgets, pins and scan description pass | SO8 (`make handoff`), 166694c |
-| Flow run time, 8 threads | | 22,379 s to the GDS from an empty build folder (F1 and E11), sign-off 4,635 s; with the steps, about 12,600 s from an empty build folder through the detailed route | F1, E11, SO8; REL1, ea6e720 |
-| CI | about 20 minutes | 26 minutes (1,579 s) in a clean clone of bf48067, empty HOME, 8 threads, beside REL1's second ECO round; 22 minutes (1,335 s) on ee95562 with nothing beside it | bf48067, ee95562 |
+| Standard cells after synthesis | about 48,000 (estimate in the requirements) | 113,787 (33,562 flops, 343 clock gates); by unit in the specification, Microarchitecture, Size | SO9 (REL1), ea6e720; S3, 5e6fa21 for the breakdown |
+| Core | 52% utilisation, strip of about 4:1 | 453.924 x 113.400 um, die 458.244 x 117.720 um | SO9 (REL1), ea6e720 |
+| Utilisation after placement | 52% +/- 1 | 52.91% | REL1 (`make targets`), ea6e720 |
+| SLVT share | at most 25% of cells | 8.48% | REL1 (`make targets`), ea6e720 |
+| Hold-buffer area | under 10% of cell area | 7.00% (the endpoint delay cells counted) | REL1 (`make targets`), ea6e720 |
+| Clock skew, all sinks of clk with SRAM pins | 80 ps | 59.6 ps at SS, 48.5 at TT, 43.9 at FF | REL1 (`make clock-report`, extracted), ea6e720 |
+| Insertion delay | at most 350 ps | 333.0 ps at SS, latest sink | REL1 (`make clock-report`), ea6e720 |
+| Clock-tree slew | 60 ps | 55.0 ps at SS (own report); 44.7 ps at TT (sign-off) | REL1 (`make clock-report`), SO9, ea6e720 |
+| Setup WNS / TNS, SS, func | 0 | +6.3 ps / 0 | SO9, ea6e720 |
+| Hold WNS, FF / TT / SS, func and shift | 0 | +5.3 / +13.2 / +24.1 ps | SO9, ea6e720 |
+| Output setup / hold | 0 | +217.9 ps at SS / +34.5 ps at FF | SO9, ea6e720 |
+| Data slew | 320 ps | 302.1 ps at SS, 288.1 at TT, 284.8 at FF | SO9, ea6e720 |
+| Output capacitance | Liberty's limit | 19.07 fF worst against 23.04 | SO9, ea6e720 |
+| Port skew of clk | 50 ps | 29.6 ps at SS | SO9, ea6e720 |
+| Detailed-route violations | 0 | 0 after the detailed route (R6) and each ECO route (E12, E13); 0 opens, violations and shorts in sign-off's routing check | R6, E12, E13, SO9, ea6e720 |
+| Router peak memory | under 40 GB without swap | 28.0 GB in the detailed route, 29.7 and 28.6 GB in the two ECO routes, 8 threads, no swap file | R6, E12, E13, ea6e720 |
+| Throughput (`bench_accept_pct`) | 100 | 100 on the workload run; 99.98 to 99.99 on 4 of seeds 1 to 20 (listed miss) | SO9; the 20 seeds at 5e6fa21 |
+| Power, `test=workload`, TT | | 232.5 mW, the SRAMs at their stated figures (an estimate) | SO9, ea6e720 |
+| Static IR drop | 3% per rail | VDD 2.17%, VSS 1.85%; an estimate, as power | SO9, ea6e720 |
+| Cells, cell area after the ECO | | 141,932 placed, 24,194.1 um2 (sign-off) | SO9, ea6e720 |
+| Tail flit to first block access | at most 11 cycles | 11 | SO9 |
+| Tracking read | at most 3 cycles | 3 | SO9 |
+| Scan shift, 17 chains | every chain | all 17 pass (2,348 cycles) | REL1 (`make scan-shift`), ea6e720 |
+| Four-state reset simulation | no unknown control output | passes | REL1 (`make fourstate`) |
+| Hand-off views and checks | views built, port budgets, pins | built from REL1's final database; budgets, pins and scan description pass | REL1 (`make handoff`), ea6e720 |
+| Flow run time, 8 threads | | 22,537 s from an empty build folder to the GDS, 12,600 s of it through the detailed route; sign-off 6,677 s | REL1, ea6e720 |
+| CI | about 20 minutes | 31 minutes (1,883 s) in a clean clone of 9661ed9, empty HOME, 8 threads, beside REL1's own scripts and release bars; 22 minutes (1,335 s) on ee95562 with nothing beside it | 9661ed9, ee95562 |
 
-SO8's results, by check: lock, size, design, structure, placement, equiv,
+SO9's results, by check: lock, size, design, structure, placement, equiv,
 crossings, grid, bench, coverage, drc, gatesim, lvs, mutants, macros,
 power, electrical, parasitics, slack, corners, rtl, ir, exceptions, clocks,
 constrained, sdc, routing and goals passed (28); frozen, antenna, rebuilt,
@@ -85,32 +80,41 @@ levels, faults and record were not applicable (record: the run wrote
 `runs/signoff.csv`). Timing through the SRAMs rests on their typical-only
 views and is an estimate, and so are power and IR drop.
 
+## Release 1.0
+
+Version 1.0 is the commit of this README on main. Its RTL, constraints,
+flow and check files are those of ea6e720, on which the release run REL1
+started.
+
+| Item | Result | Run |
+|---|---|---|
+| `make signoff NUM_THREADS=8 SIGNOFF_JOBS=13 SIGNOFF_FLAGS=--record`, clean clone, empty build folder, no swap, only `HOME` (empty) and `PATH` set | every step passed | REL1 (ea6e720, resumed at 908bc61) |
+| Sign-off | SIGNOFF PASS, 28 checks passed | SO9 |
+| Release bars, `signoff run signoff/scilla_rqd.toml --release` | SIGNOFF PASS, 29 checks passed (the 28 of SO9 and record, which holds the figures to `runs/signoff.csv`); frozen, antenna, rebuilt, levels and faults not applicable | SO10 (9661ed9, `signoff/pending` empty) |
+| Own scripts | prove-checker, fourstate, scan-shift, clock-report and targets pass, and each one's test fails on its bad input, as it must | REL1 |
+| Hand-off views and checks | GDS, abstract LEF, func and shift SDCs, SS, TT and FF Liberty, netlist, SPEF, scan description, clock report and pin map built from the final database; port budgets, LEF and GDS pins (2,303 of 2,303 shapes) and scan tracing pass, and each check fails on its bad input | REL1 |
+
 Open items:
 
-- Release 1.0: the release run REL1 (`make signoff` in a clean clone of
-  ea6e720 with an empty build folder, no swap file) was stopped at the end
-  of the working period in the second ECO round. Its stages up to global
-  routing repeat run F1 byte for byte, and its detailed route R6 and its
-  first ECO round's route ended with no violation. Left to run: the second
-  ECO round, the finish stage, the sign-off and the own scripts, about 3
-  hours at E11's and SO8's times. `make signoff` in the same clone goes on from the last stage
-  written, since a stage is redone only when its inputs' content changes.
-  `signoff run --release` waits for the pending row below.
-- Router memory (the project's own row of
-  [signoff/pending](signoff/pending)): with the route in steps of clips of
-  14 GCells, the detailed route peaked at 28.0 GB on 8 threads without
-  swap (R6), against 40 GB, and the first ECO round's route at 29.7 GB
-  (REL1). The second round's route uses the same steps but has not yet
-  run with them. Before the change the routes peaked at 47.8 GB with a swap
-  file made by hand (R5, E11). The router keeps every worker's check data
-  until its batch ends, and a batch is every fourth clip of the die, up to
-  1,024 workers. Each worker's data covers its clip grown by 2 um a side,
-  so at 7 GCells (3.99 um) a batch of about 870 clips held 47.8 GB, and at
-  14 GCells a batch of about 218 clips holds about 56% of that area
-  (record REL1).
 - Each ECO route runs the router's pin access twice, once for the search
-  for stale wire ends and once inside `detailed_route` (10.5 minutes each,
-  record E11).
+  for stale wire ends and once inside `detailed_route` (14.6 and 13.9
+  minutes in E13).
+- The step mode of the route leaves out the router's automatic growth of
+  clips in its DRC passes, which use a fixed 14 GCells. Every route of REL1
+  still ended at 0 violations.
+- Mutant 30 of the sign-off command's draw (`rtl/rqd_checker.sv` line
+  156, `check_marker[i] && marker_allowed` stuck at 0 in `marker_ok`)
+  survives every bench run. The mutants check passes with 29 of 30 killed
+  (SO9). The property of `make prove-checker`, that a marker takes only the
+  oldest position of its group, also holds in a design that takes no
+  marker, so that proof does not kill it either (by reasoning; the proof
+  was not run on the mutant). A test that checks how each retry hunt ends
+  is still to be written.
+- No capture mode is signed off: the timing modes are func and shift, as
+  the integration notes say.
+- CI takes about 22 minutes with nothing beside it, against an aim of
+  about 20. Most of it is the sign-off command's mutant and coverage checks,
+  which run beside the flow to placement.
 
 Listed miss of the testbench, not among the CI runs (a failing run there
 would stop every landing): `+test=workload +seed=N` accepts 99.98 to
