@@ -243,7 +243,7 @@ database (``reports/final_summary.txt``, extracted):
    * - finish, GDS, picture
      - 416 s, 36 s, 15 s
 
-Every route of the run stayed under 29 GB on 8 threads without swap: 28.0 GB
+Every route of the run stayed under 30 GB on 8 threads without swap: 28.0 GB
 in the detailed route, 29.7 GB and 28.6 GB in the two ECO routes, against the
 limit of 40 GB.
 

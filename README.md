@@ -21,11 +21,12 @@ Signal wires are left out. It is drawn by `make doc-image` (`flow/image.tcl`).
 The design is **signed off** and released as version 1.0. The release run
 REL1, `make signoff` in a clean clone with an empty build folder and no
 swap file, built the final database and gave **SIGNOFF PASS** in its
-sign-off step, run SO9 (28 checks passed, nothing pending). Every own
+sign-off step, run SO9 (28 checks passed, none of the command's checks
+pending). Every own
 script of `make signoff` passed, each also failing on its bad input, and
 so did `make handoff` and its checks. With `signoff/pending` empty,
 `signoff run signoff/scilla_rqd.toml --release` on the same database gave
-**SIGNOFF PASS** with the release bars (29 checks passed) (run SO10). Record:
+**SIGNOFF PASS** with the release bars, 29 checks passed (run SO10). Record:
 [runs/rel1_release_run.rst](runs/rel1_release_run.rst).
 
 REL1 ran at commit ea6e720 up to the first ECO round and was resumed
@@ -36,11 +37,9 @@ inputs' content changes, so the second part went on from the first ECO
 round's database. Every stage up to global routing gave the same database
 as the earlier run F1, byte for byte. The detailed route (R6) and both ECO
 routes (E12, E13) ran the router's passes in steps on clips of 14 GCells
-(`flow/route_steps.tcl`), which kept every route under 29 GB on 8 threads.
+(`flow/route_steps.tcl`), which kept every route under 30 GB on 8 threads.
 
-Release 1.0 is the commit that carries this README. Its RTL, constraints,
-flow and check files are those of ea6e720, and the figures below come from
-REL1 unless the run column names another run.
+The figures below come from REL1 unless the run column names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
