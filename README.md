@@ -69,7 +69,7 @@ The figures below come from REL1 unless the run column names another run.
 | Four-state reset simulation | no unknown control output | passes | REL1 (`make fourstate`) |
 | Hand-off views and checks | views built, port budgets, pins | built from REL1's final database; budgets, pins and scan description pass | REL1 (`make handoff`), ea6e720 |
 | Flow run time, 8 threads | | 22,537 s from an empty build folder to the GDS, 12,600 s of it through the detailed route; sign-off 6,677 s | REL1, ea6e720 |
-| CI | about 20 minutes | 31 minutes (1,883 s) in a clean clone of 9661ed9, empty HOME, 8 threads, beside REL1's own scripts and release bars; 22 minutes (1,335 s) on ee95562 with nothing beside it | 9661ed9, ee95562 |
+| CI | about 20 minutes | 24 minutes (1,423 s) in a clean clone of 6d6ab35, empty HOME, 8 threads, nothing beside it (28 minutes, 1,672 s, on 8793d7d before the testbench and the front checks ran side by side) | 6d6ab35, 8793d7d |
 
 SO9's results, by check: lock, size, design, structure, placement, equiv,
 crossings, grid, bench, coverage, drc, gatesim, lvs, mutants, macros,
@@ -111,9 +111,10 @@ Open items:
   is still to be written.
 - No capture mode is signed off: the timing modes are func and shift, as
   the integration notes say.
-- CI takes about 22 minutes with nothing beside it, against an aim of
-  about 20. Most of it is the sign-off command's mutant and coverage checks,
-  which run beside the flow to placement.
+- CI takes about 24 minutes with nothing beside it, against an aim of
+  about 20. The flow to placement and the sign-off command's mutant check
+  now end within a minute of each other (about 20 minutes each), so a
+  shorter CI needs a faster flow to placement or fewer mutant runs.
 
 Listed miss of the testbench, not among the CI runs (a failing run there
 would stop every landing): `+test=workload +seed=N` accepts 99.98 to
