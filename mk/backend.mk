@@ -51,7 +51,7 @@ $(FLOW_DIR)/5_3_2_grt.odb: $(FLOW_DIR)/stamps/grt_repair.sha
 	$(call run,hold_pads,5_3_pad.log,$(OPENROAD) flow/hold_pads.tcl)
 	@grep '^hold pads' $(LOGS)/5_3_pad.log
 	$(call run,grt_repair,5_3_2_grt.log,$(OPENROAD) flow/global_route_repair.tcl)
-	@grep -A12 'Final congestion report' $(REPORTS)/grt_repair.txt | tail -n 12
+	@grep -E 'GRT-|[Oo]verflow' $(REPORTS)/grt_repair.txt | tail -n 12 || true
 	@cat $(REPORTS)/grt_repair_summary.txt $(REPORTS)/grt_repair_clock.txt
 
 # detailed route

@@ -124,6 +124,16 @@ CHECK_ODB ?= $(FLOW_DIR)/4_place.odb
 check-floorplan: $(CHECK_ODB)
 	FLOW_SETTINGS=$(FLOW_SETTINGS) CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
+# the check must reject settings that let signals route on M8
+.PHONY: check-floorplan-test
+check-floorplan-test: $(CHECK_ODB)
+	@mkdir -p $(LOGS)
+	@if FLOW_SETTINGS=tests/cases/settings_layer_m8.tcl CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl \
+	    >$(LOGS)/check_floorplan_test.log 2>&1; then \
+	  echo "floorplan check: passed settings that route signals on M8"; exit 1; fi
+	@grep '^MISS  signals route up to M7' $(LOGS)/check_floorplan_test.log
+	@echo "floorplan check: rejects settings that route signals on M8, as it must"
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -1,27 +1,27 @@
 # sign-off of the routed block: the command's checks, then the project's own scripts, then each own
 # script on a bad input, which it must reject
 
-SIGNOFF_CONFIG := signoff/scilla_rqd.toml
+SIGNOFF_CONFIG ?= signoff/scilla_rqd.toml
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOG := build/signoff_all.txt
+SIGNOFF_LOG ?= build/signoff_all.txt
 
 .PHONY: fourstate-test
 fourstate-test:
-	@if FOURSTATE_DIR=build/fourstate_fault scripts/fourstate_reset.sh tests/cases/fourstate_fault_expected_reset.patch \
-	    >build/fourstate_fault.log 2>&1; then \
+	@if FOURSTATE_DIR=$(FOURSTATE_DIR)_fault scripts/fourstate_reset.sh $(FOURSTATE_PATCHES) \
+	    tests/cases/fourstate_fault_expected_reset.patch >$(FOURSTATE_DIR)_fault.log 2>&1; then \
 	  echo "four-state simulation: passed a design whose reset leaves a control output unknown"; exit 1; fi
-	@grep '^FOURSTATE FAIL' build/fourstate_fault.log
+	@grep '^FOURSTATE FAIL' $(FOURSTATE_DIR)_fault.log
 	@echo "four-state simulation: fails on the patched design, as it must"
 
 # the command runs beside the own steps, which read only the final database and use up to four threads;
 # every step runs, and the target fails at the end if any did
-SIGNOFF_RUN_LOG := build/signoff_run.log
+SIGNOFF_RUN_LOG ?= build/signoff_run.log
 OWN_STEPS := handoff prove-checker fourstate scan-shift clock-report targets fourstate-test scan-shift-test \
 	clock-report-test targets-test prove-checker-test handoff-budgets-test handoff-pins-test handoff-scan-test
 
-.PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(REPORTS)/final.png
+.PHONY: signoff-run
+signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(REPORTS)/final.png
 	@mkdir -p build
 	@: >$(SIGNOFF_LOG)
 	@command="signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \

@@ -1,18 +1,19 @@
 # testbench build and regression on Verilator, with the sources and runs of design.json
 
-SIM_DIR := build/sim
-SIM_JSON = python3 -c 'import json, sys; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))'
-SIM_RTL := $(shell $(call SIM_JSON,["files"]))
-SIM_BENCH := $(shell $(call SIM_JSON,["bench"]["files"]))
+SIM_DIR ?= build/sim
+SIM_ROOT = $(patsubst %/,%,$(dir $(DESIGN_JSON)))
+SIM_JSON = python3 -c 'import json, os; print(" ".join(os.path.join("$(SIM_ROOT)", f) for f in json.load(open("$(DESIGN_JSON)"))$(1)))'
+SIM_RTL = $(shell $(call SIM_JSON,["files"]))
+SIM_BENCH = $(shell $(call SIM_JSON,["bench"]["files"]))
 SIM_MODELS := sim/fakeregfile_64x64.sv sim/fakeregfile_128x64.sv sim/asap7_cells.sv
-SIM_INCLUDES := $(wildcard tb/*.svh)
+SIM_INCLUDES = $(wildcard $(SIM_ROOT)/tb/*.svh)
 SIM_PERIOD_NS := 1
 SIM_JOBS ?= 4
 
 $(SIM_DIR)/obj/bench: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(SIM_INCLUDES)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -O3 --x-assign fast --x-initial fast \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -I. \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -I$(SIM_ROOT) -I. \
 	  --top-module scilla_rqd_tb --Mdir $(SIM_DIR)/obj -o bench -j $(SIM_JOBS) \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || { grep -m 5 '%Error' $(SIM_DIR)/build.log; exit 1; }
@@ -25,8 +26,8 @@ $(SIM_DIR)/runs.txt: $(DESIGN_JSON)
 bench: $(SIM_DIR)/obj/bench
 
 # every run side by side from the project root, then one line per run and the totals
-.PHONY: test
-test: bench $(SIM_DIR)/runs.txt
+.PHONY: bench-runs
+bench-runs: bench $(SIM_DIR)/runs.txt
 	@rm -f $(SIM_DIR)/run.*
 	@while read -r args; do \
 	  name=$$(echo "$${args}" | sed 's/^+//; s/ +/,/g'); \
