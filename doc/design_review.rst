@@ -202,3 +202,128 @@ them kept in the repository.
      - low
      - none: a reset of four cycles or more clears the push with the rest
      - not covered; a mutant of that reset would survive every legal test
+
+The retry timer, the hunt start, the arrival test and the register port's
+handling of the resets were changed in ECO 1 and reviewed in the same way,
+from the requirements, the plan and the changed sections of the
+specification, with cases worked cycle by cycle through the rules as
+written. The RTL was not read for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A repeated request decided before the parser takes the marker that
+       answers the first request: the repeat's hunt finds that marker, the
+       block accepts up to 255 packets of the replay, and the link layer
+       then answers the repeat with a replay from the old number, which
+       reads as ahead (a sequence error with no fault on the line) or, at
+       exactly 256 packets, is accepted a second time
+     - high
+     - the link layer never sends again a packet that ``lnk_ack_seq`` has
+       covered, and replays from ``lnk_retry_seq`` or its oldest
+       unacknowledged packet, whichever is later (:doc:`interface`, Retry)
+     - ``test=errors``: answer times 56 to 66 at ``RETRY_TIMEOUT`` 64, with
+       the bench's link layer replaying as the interface states, no
+       sequence error and every packet accepted once
+   * - E2
+     - ``rst_n`` falls next to a clock edge while a register read is
+       about to start: the registers reset at that edge, the strobe sees
+       the reset two edges later, and the read returns a word half reset
+     - medium
+     - the registers take the core reset from the same two-stage copy as
+       the strobe, so both enter the reset at one edge
+     - ``make eco1-reset-async``: ``rst_n`` asserted in 0.1 ns steps
+       around the strobe of reads and writes, read data old or reset and
+       ``reg_ack`` only after the release
+   * - E3
+     - The arrival test counted a request of two or more blocks as two
+       items in every quadrant that it reaches: a quad of a 32-byte read,
+       two 64-byte reads and a 32-byte read, three of them on quadrant 0,
+       counts 5 against a limit of 4 and takes 12 edges without contention
+     - medium
+     - the arrival test counts the group's items exactly, its blocks and
+       releases in each quadrant
+     - ``test=latency``: that quad in 11 edges, and 40 random quads with
+       several multi-block reads
+   * - E4
+     - The model findings and the model test cases still gave the
+       request counts of the rule before the change
+     - medium
+     - :doc:`models` states the changed rule and its cases
+     - ``make model`` and ``make model-variants`` (the pipeline model with
+       fixed answer times, and the variants that put the old rules back);
+       ``test=models`` (T1, T4)
+   * - E5
+     - A good marker checked in the cycle in which the timer runs out
+       again after holding could be read to raise a request
+     - low
+     - the specification states that a good marker checked in that cycle
+       ends the error state with no request
+     - ``test=errors``: markers sampled 4, 1 and 0 edges before the
+       repeat's edge
+   * - E6
+     - Whether a bad marker raises a request, and at which edge a repeated
+       request rises, was open to two readings
+     - low
+     - the specification gives the edge of each repeat and states that a
+       bad marker raises no request of its own
+     - ``test=models`` (T1 with a bad marker): the repeat at the bad
+       marker's check
+   * - E7
+     - ``reg_rst_n`` falls while an access crosses to the core: the text
+       did not say whether the access may still be performed, nor when the
+       access fields are captured
+     - medium
+     - the specification states the capture of the fields and that such
+       an access is performed whole, up to three ``clk`` edges after the
+       fall
+     - ``make eco1-reset-async``: ``reg_rst_n`` asserted in 0.1 ns steps
+       around the strobe, writes whole and no other register touched
+
+The room that the splitter counts in each command staging FIFO was changed
+in ECO 1 as well, to count the pops that the block queue is certain to
+take, and reviewed in the same way, with an exhaustive search over one
+quadrant's sends, credits and resets and a cycle replay of the group rules,
+neither of them kept in the repository. The FIFO stayed within its eight
+items and ``queue_used`` within nine in every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E8
+     - The text did not say whether the room's clamp at zero applies before
+       or after the certain pops are added. Clamped first, two groups of
+       four one-block reads to one quadrant and then groups of two
+       overflow the FIFO at edge 5
+     - high
+     - the room is one expression with the clamp outermost
+     - the FIFO's assertion in every run of the testbench and of
+       ``make eco1-throughput``
+   * - E9
+     - The reason given for the threshold of 60 left out the pending push,
+       by which 61 looked safe; 61, or ``queue_open`` one register later,
+       overflows the FIFO at edge 9 from a block queue of 58 with no
+       credits
+     - low
+     - the specification derives 60 with the pending push and makes
+       ``queue_open`` one register
+     - ``test=backpressure`` (credits withheld until the queues fill)
+   * - E10
+     - The text did not list what the core reset clears in the quadrant
+       queue's flow control
+     - medium
+     - the specification lists it
+     - ``test=reset_core``

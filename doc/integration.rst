@@ -531,14 +531,19 @@ the clock must run while its reset is asserted.
        counted, ``trk_rd_ready`` is low, and no register access starts. The
        credit counters return to eight, the expected sequence number to 0,
        ``lnk_ack_seq`` to 0xFF, the tracking free lists to full and the
-       registers to their reset values. A register access that the core had
-       performed completes with its data, and one that it had not waits for
-       the end of the reset and then reads or writes the reset values.
+       registers to their reset values. The registers and the register
+       access strobe enter the reset together, two ``clk`` edges after
+       ``rst_n`` falls. A register access that the core had performed by
+       then completes with its data, and one that it had not waits for the
+       end of the reset and then reads or writes the reset values.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles (40 ns)
      - Any register handshake in progress ends. The registers and the core's
        traffic are left alone. The core half of the handshake is reset by
-       ``reg_rst_n`` synchronized into ``clk``, so ``clk`` must run too.
+       ``reg_rst_n`` synchronized into ``clk``, so ``clk`` must run too. An
+       access whose request was registered before the reset can still be
+       performed, whole, up to three ``clk`` edges after ``reg_rst_n``
+       falls.
 
 At power-up both clocks run while both resets are held. The link layer and
 the vault switch take ``rst_n`` through synchronizers of their own, and the
@@ -568,8 +573,9 @@ Link layer
        flits whose ``cmd`` is 0x00 at a packet boundary.
      - ``cmd`` = 0x00
    * - Acknowledged sequence: ``lnk_ack_seq`` holds the ``seq`` of the last
-       accepted packet, 0xFF after reset, and changes in the cycle after the
-       checker's decision. The link layer keeps every packet until it is
+       accepted packet, 0xFF after reset. With the input buffer empty it
+       changes five edges after the edge that samples the packet's tail
+       quad. The link layer keeps every packet until it is
        acknowledged.
      - 8 bits
    * - Unacknowledged window: never more packets sent and not acknowledged.
@@ -577,8 +583,12 @@ Link layer
    * - Retry: ``lnk_retry_req`` pulses for one cycle with ``lnk_retry_seq``.
        The link layer sends a RETRY packet (``cmd`` 0x03, ``lng`` 1) with
        ``lnk_marker[s]`` set for its slot ``s``, then replays from that
-       number. The request repeats every ``RETRY_TIMEOUT`` cycles until a
-       good marker arrives, and each is answered with a marker and a replay.
+       number, or from its oldest unacknowledged packet if that is later,
+       since a packet that ``lnk_ack_seq`` has covered is never sent again.
+       The request repeats every ``RETRY_TIMEOUT`` cycles, up to two
+       cycles later while a marker that its hunt found is being checked,
+       until a good marker arrives, and each is answered with a marker and a
+       replay.
      - ``RETRY_TIMEOUT`` 64 after reset, 16 at least
    * - Marker flag: ``lnk_marker`` is read only while the block hunts for a
        marker. Outside a hunt a RETRY packet with a good CRC is ignored.
@@ -644,7 +654,8 @@ requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds them until ``reg_ack`` rises. The block holds
 ``reg_ack``, with ``reg_rdata`` valid after a read, until ``reg_req`` falls,
 and the next access may start once ``reg_ack`` is low. ``reg_ack`` rises at
-most 8 ``reg_clk`` cycles after ``reg_req``. ``reg_addr[1:0]`` are not
+most 8 ``reg_clk`` cycles after ``reg_req``, or after the release of
+``rst_n`` for an access that waits for a core reset. ``reg_addr[1:0]`` are not
 decoded, and ``reg_rdata`` is undefined after a write.
 
 Scan
@@ -807,9 +818,12 @@ Open items
        (``scan_en`` and ``test_mode`` low) and shift (both high)
      -
      -
-   * - Throughput. On 4 of the seeds 1 to 20 of ``test=workload`` (6, 8, 13
-       and 18) not every quad is accepted, because the parser's group hold
-       stops the tokens after a burst of blocks into one quadrant fills its
-       command staging FIFO.
-     - 99.98 to 99.99% of quads, against 100% in the workload run
-     - SO3
+   * - Throughput of release 1.0, whose views these are. On 4 of the seeds
+       1 to 20 of ``test=workload`` (6, 8, 13 and 18) not every quad is
+       accepted, because the parser's group hold stops the tokens after a
+       burst of blocks into one quadrant fills its command staging FIFO.
+       ECO 1 counts the staging FIFO's certain pops as room and accepts
+       every quad over seeds 1 to 48 and five neighbour timings, but has no
+       signed-off layout or views yet.
+     - 99.98 to 99.99% of quads (release 1.0), 100% (ECO 1)
+     - SO3; ``make eco1-throughput``

@@ -240,12 +240,15 @@ After ``rst_n`` is released the block owes eight tokens. The first is driven
 no earlier than ten cycles after the first ``clk`` edge that samples
 ``rst_n`` high, and the eight follow on consecutive cycles unless a quad that
 leaves the buffer adds one more. The link layer may drive ``lnk_valid`` high
-in one cycle for each token that it has received. The block accepts every
+in one cycle for each token that it has received, and may use a token in the
+cycle in which it is on ``lnk_token``. The block accepts every
 such quad. The link layer pads a quad with NULL flits when it has fewer than
 four flits to send.
 
 ``lnk_ack_seq`` holds the ``seq`` of the last accepted packet, and 0xFF after
-reset. It changes in the cycle after the checker's decision.
+reset. With the input buffer empty it changes five edges after the edge that
+samples the packet's tail quad, one edge after the edge at which
+``lnk_retry_req`` would rise for that packet.
 
 Retry
 ~~~~~
@@ -255,9 +258,13 @@ number of the first packet that the link layer must send again. The link
 layer then sends a RETRY packet, with ``lnk_marker`` set for its slot, and
 replays from that number. Packets that it had sent after the request and
 before the marker are dropped. The block repeats the request every
-``RETRY_TIMEOUT`` cycles until a good marker arrives, and the link layer
+``RETRY_TIMEOUT`` cycles until a good marker arrives, up to two cycles
+later when a marker found by its hunt is still being checked, and the link layer
 answers each request with a marker and a replay. A request can arrive while
-the link layer is still replaying for the previous one.
+the link layer is still replaying for the previous one. The link layer never
+sends again a packet that ``lnk_ack_seq`` has covered, so its replay starts
+at ``lnk_retry_seq`` or at its oldest unacknowledged packet, whichever is
+later.
 
 The link layer may abandon a packet in progress to send its marker. When
 ``lnk_ack_seq`` has not moved for a while and it has nothing new to send, it
@@ -290,12 +297,13 @@ Response assembler
 
 A tracking entry can be read from the cycle after the first block command of
 its request is seen at a quadrant port, or after ``trk_cpl_valid`` names it.
-A read request is accepted in a cycle in which ``trk_rd_ready`` is high.
-The data of bank ``b`` comes with ``trk_rd_data_valid[b]`` three cycles
-after the request is sampled. With ``trk_rd_release[b]`` set, the entry is
-freed after the read, and it can be allocated again from the second cycle
-after the request is sampled. A release of a free entry has no effect. A read
-of a free entry returns its last contents.
+A read request is accepted in a cycle in which ``trk_rd_ready`` is high. The
+data of bank ``b`` comes with ``trk_rd_data_valid[b]`` three cycles after
+the request is sampled. With ``trk_rd_release[b]`` set (it is read only with
+``trk_rd_valid[b]``), the entry is freed after the read, and it can be
+allocated again from the second cycle after the request is sampled. A
+release of a free entry has no effect. A read of a free entry returns its
+last contents.
 
 ``trk_cpl_valid`` is high for one cycle for each completed mode packet, with
 ``trk_cpl_index``, in the order of the packets.
@@ -306,7 +314,8 @@ Register port
 A register access is one four-phase handshake of ``reg_req`` and ``reg_ack``
 in the ``reg_clk`` domain, with address and data held by the requester while
 ``reg_req`` is high. ``reg_ack`` rises at most eight ``reg_clk`` cycles after
-``reg_req``. ``reg_rdata`` holds the read data while ``reg_ack`` is high
+``reg_req``, or after the release of ``rst_n`` for an access that waits for a
+core reset. ``reg_rdata`` holds the read data while ``reg_ack`` is high
 after a read, and is undefined after a write.
 
 Requests that meet

@@ -41,7 +41,8 @@ read, as when the link layer samples ``lnk_ack_seq`` rarely.
    * - checker
      - Normal or error state and expected number. It drops, requests a retry
        with the expected number, and repeats the request after
-       ``RETRY_TIMEOUT``, which can expire at any moment in the error state.
+       ``RETRY_TIMEOUT``, which can expire at any moment in the error state
+       except while the marker that the hunt found is on its way (M2).
    * - return path
      - ``lnk_ack_seq`` and ``lnk_retry_req`` in order, three entries.
 
@@ -91,8 +92,12 @@ by a hunt that reaches the checker in the normal state. The checks are:
 
 The model leaves out framing beyond one swallowed flit, packets longer than
 one flit, the four lanes, the frame timeout and the back end. Time is not
-modelled, so every timer can expire at any moment, which covers every
-setting of ``RETRY_TIMEOUT`` and every delay of the link layer.
+modelled, so the timer can expire at any moment and the link layer can
+answer a request after any delay. This covers every order of events but not
+a link layer whose answer time is fixed, which meets the timer at the same
+point after every request. A livelock of that kind leaves the liveness
+property true here, because other orders still reach the end. The pipeline
+model checks fixed answer times.
 
 Pipeline model
 --------------
@@ -103,13 +108,17 @@ states of the neighbours as inputs, and moves every stage at once from the
 values before the edge. The stages follow :doc:`spec`, section Pipeline and
 latency: the parse at edge 1 with its lane rotation and write-data tags, the
 tags on the quad bus at edge 2, capture into the quadrant's data staging
-buffer at edge 3, the check at edge 4, the group FIFO and the splitter with
+buffer at edge 3, the check at edge 4, the group store and the splitter with
 its tracking allocation at edge 5, the quadrant staging FIFO at edge 6 and
 the pop from it at edge 7, which frees the staging entry of its write data
 (the design writes the popped command into the queue SRAMs one edge later,
 which the model leaves out). The parser's framing state (the open packet, the
-hunt and the lane rotation) is read at the parse and written by the checker
-three edges later. The front hold is a register at the splitter.
+hunt and the lane rotation) is read at the parse. The checker's hunt command
+reaches the parser at the next edge and waits there while the front hold is
+high (M6). While hunting, the parser takes no quad in the retry timer's last
+cycle (M2). The front hold is a register at the splitter. Every group with a
+packet end enters the group store, as in the design, also when all its
+packets are dropped.
 
 .. list-table:: Size
    :header-rows: 1
@@ -130,15 +139,19 @@ three edges later. The front hold is a register at the splitter.
      - one-flit read of one block in quadrant 0, three-flit write of three
        blocks (quadrant ``q``, the other, ``q`` again), marker
      - 1 to 9 flits, 1 to 5 blocks
-   * - group FIFO, staging FIFO per quadrant
+   * - group store (head and FIFO), staging FIFO per quadrant
      - 2, 2
-     - not yet given (M8 bounds the group FIFO)
+     - 8, 8
    * - data staging entries per quadrant
      - 5
      - 16
    * - entries one quad can open in one quadrant
      - 2
      - 3
+   * - ``RETRY_TIMEOUT``, link layer's answer time
+     - 8 edges with an answer time fixed from 2 to 8 edges, or any time
+       with any answer time
+     - 16 or more (64 after reset), any answer time
    * - faults
      - 2, in slot 0
      - any
@@ -153,17 +166,35 @@ between parse and check as in the design, so the hunt has its real window.
 Five data entries are the fewest with which the hold rule lets a packet that
 has already opened an entry finish. Besides the two faults, the link layer
 may stop in the middle of a packet at any time, and the frame timeout then
-gives further errors without a fault.
+gives further errors without a fault. With a fixed answer time,
+``RETRY_TIMEOUT`` is eight edges, so that answer times of 2 to 8 edges put
+the marker at the checker before the timer's last cycle (2 to 4) or in it
+(5), on its way in that cycle (6 and 7), or in the quad that the parser
+leaves in the buffer in that cycle (8), the window of M2.
 
 The inputs of each edge are the link layer's two flits or no quad, one fault
 on slot 0, whether each quadrant's queue takes its staging head (the queue
 SRAMs and credits), whether the head group's tracking banks are full, and
 whether ``RETRY_TIMEOUT`` or ``FRAME_TIMEOUT`` expires. The link layer sends
-only while the hold is low, as if the input buffer held its quads, and
-answers a request with a marker in any later cycle, abandoning a packet in
-progress if it chooses. A misframed flit is read as a header of a fixed
-shape: the first body flit of a write as a three-flit write that opens
-entries, any other flit as a one-flit packet.
+only in cycles in which the parser takes a quad, as if the input buffer held
+its quads, and may abandon a packet in progress to send a marker. A
+misframed flit is read as a header of a fixed shape: the first body flit of
+a write as a three-flit write that opens entries, any other flit as a
+one-flit packet. The tracking banks can only hold up a group that has a
+packet to split or entries to free.
+
+The start state sets how the link layer answers requests. From the first,
+it answers with a marker in any later cycle, and ``RETRY_TIMEOUT`` may
+expire at any edge in the error state. From each of the other seven, it
+answers after a fixed time of 2 to 8 edges, counted from the edge at which
+``lnk_retry_req`` rises to the edge that parses the quad with the marker in
+slot 0. A quad that the parser can't take at that edge, because of the hold,
+a hunt start or the timer's last cycle, waits as it would in the input
+buffer, so a backlog in the buffer shows as a longer answer time. The retry
+timer then counts as in the checker, and the queues take every block, which
+keeps these states few. In both forms a request that rises while another
+waits for its answer is answered after it, and a third one replaces the
+second.
 
 .. list-table::
    :header-rows: 1
@@ -182,32 +213,52 @@ entries, any other flit as a one-flit packet.
      - invariant: with nothing in flight the data staging buffers are empty,
        and assertions that a dropped packet frees only entries it captured
    * - no overflow
-     - assertions on the group FIFO and the data staging buffers
+     - assertions on the group store and the data staging buffers
    * - lanes
      - assertion that no lane takes two packets in one quad
    * - no error without a fault
      - assertion at each error
+   * - a marker found by a hunt is checked within that hunt
+     - assertion that no marker found by a hunt reaches the checker after a
+       later hunt began
+   * - no livelock against a fixed answer time
+     - invariant: with the link layer's answers on time and no fault, the
+       request is repeated at most once before the error state ends. The
+       count starts again at a fault, at a new error and at a cycle in which
+       a marker is due but the front hold stops the parser.
    * - recovery after every error, no deadlock
-     - invariant: from every reachable state the pipeline drains within 16
+     - invariant: from every reachable state the pipeline drains within 24
        edges, with nothing left in flight and the checker in the normal
        state, when the link layer answers requests at once and finishes its
        packet, the queues take every block and the timers expire as soon as
        nothing is on its way
 
 The drain check stands in for rumur's liveness check, which took over six
-minutes on half of these states.
+minutes on half of these states. It runs from the states reached with any
+answer time, which include every state reached with a fixed one.
 
 The model leaves out sequence numbers, which the replay model covers, so a
 good read or write in the normal state is accepted. It also leaves out NULL
 flits in normal traffic, mode packets and the completion FIFO, the registers,
 the CRC arithmetic, the input buffer and tokens, data words beyond the one
 that opens an entry, reads of more than one block or outside quadrant 0, and
-faults in slot 1.
+faults in slot 1. With a fixed answer time, stalls in the back end are left
+out, and so are answer times above ``RETRY_TIMEOUT``, at which every request
+is repeated before its answer arrives.
+
+The hold counts the groups in the three stages between parse and check as
+they are, which is the bound of M8 at a group store of two. The design's
+threshold takes those groups at their largest, and in that form the model
+needs a store of at least five groups (threshold one). At five, a hunt that
+starts while the parser is held overflows the store within 15 s, but the
+run of the rule of M6 had not ended after five minutes and 3.6 million
+states, without the drain check. At the design's eight, the ticket counters
+of the order check overflowed their range after 2.6 million states.
 
 Results
 -------
 
-The final runs were made with ``make model`` on 15 threads. Every invariant,
+The final runs were made with ``make model`` on four threads. Every invariant,
 assertion and liveness property holds, and every cover is reached.
 
 .. list-table::
@@ -219,12 +270,12 @@ assertion and liveness property holds, and every cover is reached.
      - Run time
    * - ``replay``
      - 4,146,412
-     - 13,999,184
-     - 29 s
+     - 13,582,098
+     - 38 s
    * - ``pipeline``
-     - 1,004,043
-     - 7,571,558
-     - 57 s
+     - 1,668,567
+     - 9,914,437
+     - 337 s
 
 .. list-table:: Covers
    :header-rows: 1
@@ -237,9 +288,10 @@ assertion and liveness property holds, and every cover is reached.
        marker is found by the hunt.
    * - ``pipeline``
      - A group takes another cycle at a quadrant. A dropped write is freed
-       behind an accepted one. A marker of an earlier hunt reaches the
-       checker. An open packet is cut off by a hunt. An open packet is
-       closed by the frame timeout.
+       behind an accepted one. A repeat is held off by a marker on its way. A
+       marker waits out the timer's last cycle.
+       A hunt command waits for the hold. An open packet is cut off by a
+       hunt. An open packet is closed by the frame timeout.
 
 Findings
 --------
@@ -248,16 +300,45 @@ Each item changes or sharpens :doc:`spec`, in the section named.
 
 M1. Framing and checking. The error state ends only on the good marker that
 ended the current hunt. Every hunt, whether it follows an error, a corrupted
-marker or a timeout, drops everything parsed before it began, markers
-included, so the checker ignores a marker parsed in the three cycles before
-its hunt command took effect. With the rule as written, a marker parsed just
-before a repeated request ends the error state while the parser hunts again,
-and with the next marker lost nothing repeats the request, so the link
-stalls. Both models show it.
+marker or a repeated request, drops everything parsed before it began,
+markers included. Because the parser takes no quad in the timer's last cycle
+while it hunts, and the request is not repeated while the current hunt's
+marker is on its way (M2), a marker that a hunt finds is always checked
+within that hunt, so the drop meets only packets and flits that no hunt found
+(the pipeline model asserts this). Counted at the link port with the input
+buffer empty, let E be the edge at which the repeated request is due,
+``RETRY_TIMEOUT`` edges after the last request. A marker in a quad sampled on
+edge E - 2 or earlier is taken by the hunt that is running, and ends the
+error state when it is good. A marker in a quad sampled on edge E - 1 or
+later belongs to the hunt of the repeated request. The quad sampled on edge
+E - 1 waits in the input buffer through the timer's last cycle and the cycle
+in which the new hunt starts, and is taken in cycle E + 1. Were a marker of
+an earlier hunt taken, it could end the error state while the parser hunts
+again, and with the next marker lost nothing would repeat the request. Both
+models show this when the request is also repeated over a marker on its
+way.
 
-M2. Framing and checking. When a good marker reaches the checker in the
-cycle in which ``RETRY_TIMEOUT`` expires, the marker is taken and the
-request is not repeated.
+M2. Framing and checking. With no marker found, ``lnk_retry_req`` rises again
+exactly ``RETRY_TIMEOUT`` edges after it last rose. The last cycle of the
+retry timer is the cycle in which the checker decides whether to repeat the
+request, and while hunting the parser takes no quad in it. The request is not
+repeated while a marker that the current hunt found is on its way to the
+checker, which is while it is in the parse register or the end stage. The
+timer then stays at its last count. A good marker at the check stage ends the
+error state, and no request is repeated. A bad one starts a new hunt and
+raises no request of its own, unless the timer reached its last count while
+the marker was on its way, in which case the request rises with that hunt,
+one or two edges late. Counted at the link port as in M1, a marker sampled on
+edge E - 4 is checked in the timer's last cycle, one sampled on edge E - 3 or
+E - 2 holds off the repeat, and one sampled on edge E - 1 waits for the
+repeat's hunt. Repeating the request over a marker on its way drops the
+marker, and so does a parser that takes a quad in the timer's last cycle,
+because the marker found in that cycle reaches the parse register only with
+the repeat. A link layer that answers every request a fixed time later then
+loses every marker, so ``lnk_retry_req`` repeats forever with the same
+number. At a ``RETRY_TIMEOUT`` of 64 that happens at 60 and 61 cycles without
+the hold-off, at 62 without the idle cycle and at 60 to 62 without both. Only
+the pipeline model with a fixed answer time shows it.
 
 M3. Framing and checking. In the normal state, a good packet whose ``seq``
 is from 1 to 128 behind the expected number is dropped without an error, a
@@ -279,11 +360,22 @@ must therefore send again from its oldest unacknowledged packet, without a
 marker, when ``lnk_ack_seq`` has not moved for a while and it has nothing new
 to send. The block accepts the expected packet and drops the rest as behind.
 
-M6. Framing. When a hunt starts with a packet open, the parser closes that
-packet as dropped in the first hunting quad and takes nothing else from that
-quad. A marker in it is missed and the timeout repeats the request. Without
-this, a marker and three packets after it in that quad give the closed
-packet's lane a second packet in one quad.
+M6. Framing and Stalls. A hunt starts in the first cycle, from the one in
+which the checker's hunt command reaches the parser, in which ``front_hold``
+is low. The command waits in the parser while ``front_hold`` is high. In the
+cycle in which the hunt starts, the parser takes no quad and closes an open
+packet as dropped, and that packet's group is the only group of the cycle.
+From the next quad that it takes, the parser looks in every slot for the
+marker. The boundary that tells the checker where the hunt begins
+(``end_hunt``, ``check_hunt``) travels with the group of the cycle in which
+the hunt starts. Every group, from a quad taken, a packet closed by a hunt
+start or a packet closed by the frame timeout, is therefore made in a cycle
+in which ``front_hold`` is low, at most one a cycle, as the hold's bound
+(M8) requires. A hunt that starts while the parser is held closes its packet
+into a group that the bound does not count, and the group store overflows.
+A parser that also took a quad in the cycle in which the hunt starts would
+give the closed packet's lane a second packet in one quad, from a marker and
+a packet after it.
 
 M7. Framing. ``FRAME_TIMEOUT`` counts only cycles in which the parser is not
 held and takes no quad. Counting held cycles closes a packet when the vault
@@ -291,17 +383,18 @@ switch withholds credits for long enough, and gives an error with no fault.
 
 M8. Stalls. The front hold is a register, so it must leave room for the quad
 parsed on the edge that raises it and for the next one. The parser holds when
-the group FIFO has fewer free entries than the groups at edges 1 to 3 plus
+the group store has fewer free entries than the groups at edges 1 to 3 plus
 two, or when a quadrant's data staging buffer has fewer free entries than the
-entries opened by the quads at edges 1 and 2 plus twice the most that one
-quad can open in one quadrant. With room for one quad only, the group FIFO
-overflows. One quad can open at most three entries in one quadrant (a block
-start is an even data word, so a flit opens at most one entry and the last
-flit of a packet none, and two blocks of one packet share a quadrant in one
-quad only across a change of ``b[15:14]``). The staging threshold is then the
-open entries plus six. At a quad every cycle the group FIFO must keep five
-entries free, so it needs at least six. The RTL takes the groups at edges 1
-to 3 and the entries of the quad at edge 1 at their largest, so its hold
+entries opened by the quads at edges 1 and 2 plus twice the most that one quad
+can open in one quadrant. The bound relies on every group being made in a
+cycle in which the hold is low (M6). With room for one quad only, the group
+store overflows. One quad can open at most three entries in one quadrant (a
+block start is an even data word, so a flit opens at most one entry and the
+last flit of a packet none, and two blocks of one packet share a quadrant in
+one quad only across a change of ``b[15:14]``). The staging threshold is then
+the open entries plus six. At a quad every cycle the group store must keep
+five entries free, so it needs at least six. The RTL takes the groups at edges
+1 to 3 and the entries of the quad at edge 1 at their largest, so its hold
 rises no later than this bound, and earlier when fewer groups or entries are
 on their way (Stalls in the specification).
 
@@ -325,12 +418,17 @@ so :doc:`interface` can allow it.
 Counterexamples
 ---------------
 
-Each counterexample is kept as a variant of its model that puts back the
-rule or reading that failed. ``make model-variants`` builds each one and checks that it fails
-with the same message. Each becomes a testbench case, given here at the
-ports. ``RETRY_TIMEOUT`` is set to 16 and ``FRAME_TIMEOUT`` to 8 where the case
-needs a timer, and the case is repeated with the marked event moved over the
-cycles named, since the window is a few cycles wide.
+Each counterexample is kept as a variant of its model that puts back the rule
+or reading that failed. ``make model-variants`` builds each one and checks
+that it fails with the same message. The marker rules of M1 fail only when the
+request is also repeated over a marker on its way, so their variants put back
+that repeat as well, and the pipeline ones run with the link layer answering
+at any time. A pipeline variant that lets a marker be dropped leaves out the
+assertion that a marker is checked within its hunt, so that it runs on to the
+failure named. Each becomes a testbench case, given here at the ports.
+``RETRY_TIMEOUT`` is set to 16 and ``FRAME_TIMEOUT`` to 8 where the case needs
+a timer, and the case is repeated with the marked event moved over the cycles
+named, since the window is a few cycles wide.
 
 .. list-table::
    :header-rows: 1
@@ -338,18 +436,44 @@ cycles named, since the window is a few cycles wide.
    * - Variant
      - Failure
      - Trace
-   * - ``replay_any_marker``, ``replay_old_hit``
+   * - ``replay_any_marker``
      - liveness fails (M1)
-     - Packet 1 has a bad CRC. The link layer answers the request and two
+     - Packet 1 has a bad CRC. The first marker is corrupted, and the request
+       repeats before it is parsed. The hunt finds the corrupted marker, and
+       the second marker is framed behind it as a packet. The corrupted
+       marker starts a new hunt, and the second marker ends the error state
+       while the parser hunts.
+   * - ``replay_old_hit``
+     - liveness fails (M1)
+     - Packet 1 has a bad length. The link layer answers the request and two
        repeats with three markers. The first is found, and the request is
        repeated before it is checked. The fourth marker loses its flag. The
        checker leaves the error state on the first while the parser hunts.
-   * - ``pipeline_any_marker``, ``pipeline_old_hit``
+   * - ``pipeline_any_marker``
      - drain fails (M1)
-     - A packet closed by the frame timeout is an error. A corrupted marker
-       is found in the cycle in which the request repeats. It is checked
-       after the next good marker has ended the error state, and starts the
-       hunt again.
+     - A write with a bad CRC is an error, and the request repeats while the
+       hold keeps the hunt from starting, so the link layer owes two markers.
+       The hunt finds the first, which has a bad CRC, and the second is
+       framed behind it and ends the error state after the bad marker has
+       started a new hunt.
+   * - ``pipeline_old_hit``
+     - drain fails (M1)
+     - A write with a bad CRC is an error, and the hunt starts when the hold
+       falls. The marker found in the next quad is on its way when the
+       request repeats, and ends the error state while the parser hunts
+       again. The next marker loses its flag.
+   * - ``pipeline_repeat_on_way``
+     - at most one repeat on a clean channel (M2)
+     - A read with a bad CRC is an error. The link layer answers every
+       request seven edges later, so the marker is in the parse register
+       when the timer's repeat rises, and the repeat's hunt drops it. The
+       same happens after every repeat.
+   * - ``pipeline_take_last_cycle``
+     - at most one repeat on a clean channel (M2)
+     - A read with a bad CRC is an error. The link layer answers every
+       request eight edges later, so the parser takes the marker in the
+       timer's last cycle, and the repeat's hunt drops it. The same happens
+       after every repeat.
    * - ``replay_wide_window``
      - behind check fails (M4)
      - With ``WINDOW`` 3, packets 0 and 1 vanish and packet 2 is dropped as
@@ -361,16 +485,23 @@ cycles named, since the window is a few cycles wide.
    * - ``replay_no_ack_timeout``
      - liveness fails (M5)
      - The last packet vanishes and nothing follows it.
-   * - ``pipeline_cut_quad``
+   * - ``pipeline_hunt_start_quad``
      - two packets in one lane (M6)
-     - The request repeats while a write is open after a marker, and the
-       next quad holds a marker and a read.
+     - A read with a bad length opens a packet behind a read with a bad CRC.
+       The hunt starts when the hold falls and takes a quad with a marker
+       and a read.
+   * - ``pipeline_hunt_while_held``
+     - group store overflow (M6, M8)
+     - A write and a read are accepted and wait for tracking entries. A read
+       with a bad CRC follows with a write header behind it, and the hunt
+       starts while the parser is held and closes the write into a third
+       group.
    * - ``pipeline_timeout_held``
      - error without a fault (M7)
      - A read and a write header raise the hold, and the frame timeout
        expires while the parser is held.
    * - ``pipeline_hold_ahead``
-     - group FIFO overflow (M8)
+     - group store overflow (M8)
      - Writes and reads back to back while the splitter waits.
    * - ``pipeline_drop_oldest``
      - write command without its data (M9)
@@ -380,18 +511,20 @@ cycles named, since the window is a few cycles wide.
 The testbench cases run in ``test=models``, each from a core reset:
 
 T1. Stale marker (M1, M2). Send READs with ``seq`` 0 to 3, the one with
-``seq`` 1 with a bad CRC, and note the cycle R of the request for 1. Send a
-flagged marker sampled in cycle R + 16 + k, for k from -5 to +1 (one case
-each), followed by the replay from 1. If the request repeats, answer it with
-a marker with ``lnk_marker`` low and the replay, and answer any later request
-properly. In every case, ``seq`` 1 to 3 must be accepted exactly once and in
-order, with ``lnk_ack_seq`` ending at 3 and one block command per READ. At
-k = -5 the marker reaches the checker as the timeout expires and is taken, so
-the request is not repeated. From k = -4 to -2 it is parsed before the
-repeat's hunt begins and is dropped, which makes three requests in all. From
-k = -1 on the repeat's hunt finds it, which makes two. A second set of cases
-sends the first marker with a bad CRC and a proper marker right after the
-repeated request. Up to k = -2 the replay must then be accepted with no
+``seq`` 1 with a bad CRC, and note the edge R at which ``lnk_retry_req``
+rises for 1. Send a flagged marker in a quad sampled on edge R + 16 + k, for
+k from -5 to +1 (one case each), followed by the replay from 1. If the
+request repeats, answer it with a marker with ``lnk_marker`` low and the
+replay, and answer any later request properly. In every case, ``seq`` 1 to 3
+must be accepted exactly once and in order, with ``lnk_ack_seq`` ending at 3
+and one block command per READ. At k = -5 the marker is checked before the
+timer's last cycle and at k = -4 in it, so the request is not repeated. At
+k = -3 and -2 it is on its way in that cycle and holds off the repeat, so
+again there is one request. From k = -1 on the repeat's hunt finds it, which
+makes two. A second set of cases sends the first marker with a bad CRC and a
+proper marker right after the repeated request. Up to k = -2 the request
+repeats once, on edge R + 16, or at k = -3 and -2 one and two edges later
+with the bad marker's hunt, and the replay must then be accepted with no
 further request. From k = -1 on the repeat's hunt finds the bad marker and
 hunts again, which drops the proper marker, so exactly one further request
 must follow.
@@ -412,17 +545,22 @@ for 128 cycles while it holds every token and has nothing new to send. It
 also checks its own limit of 128 unacknowledged packets, which no port case
 can cover.
 
-T4. Cut-off packet (M6). Cause an error. Answer the request with a quad that
-holds a flagged marker in slot 2 and the first flit of a 32-byte WRITE in
-slot 3, sampled one to four cycles before the request repeats (one case
-each). Send nothing more until the repeated request, then abandon the WRITE
-and send a quad with a flagged marker in slot 0 and one-flit READs in slots
-1 to 3. The cut WRITE must give no block command, and once later requests are
-answered properly every packet must be accepted exactly once, in order, with
-its commands. A marker sampled two to four cycles before the repeat is
-dropped, and the repeat cuts the WRITE off. One sampled a cycle before is
-found by the repeat's hunt, so the WRITE takes the next marker and READ as
-its own flits and fails, and one more request follows.
+T4. Cut-off packet (M6, M8). Send a READ with a bad CRC in slot 2 and the first
+flit of a 32-byte WRITE in slot 3, and nothing more until the request. Then
+abandon the WRITE and send a quad with a flagged marker in slot 0 and
+one-flit READs in slots 1 to 3. The cut WRITE must give no block command, the
+marker must end the error state with no further request, and the READs must
+be accepted once and in order with their commands. A second case withholds
+the credits of one quadrant and sends quads of four one-flit 32-byte READs
+to it until the hold rises, then a quad of such READs whose slot-0 READ has a
+bad CRC, two more such quads, a quad with good RETRY flits without
+``lnk_marker`` in slots 0 to 2 and the header of a 128-byte WRITE to another
+quadrant in slot 3, and the WRITE's other eight flits. The credits return 300
+cycles later. The hunt command arrives with the WRITE open while the hold is
+high, and the hunt starts when the hold falls.
+The group FIFO's push assertion must not fire, and every READ accepted
+before the error must give its block command once and in order. The case is
+repeated with 14 to 37 quads before the bad one.
 
 T5. Frame timeout under hold (M7). Withhold every command and data credit.
 Send a one-flit READ and then 32-byte WRITEs back to back, so that packets
@@ -451,6 +589,21 @@ The first WRITE's data must leave on ``vs_qN_data`` with its own command,
 and the replayed WRITE's data with its own after it. The case is run for
 each quadrant.
 
+T8. Fixed answer time (M2). Set ``RETRY_TIMEOUT`` to 64 and stream one-flit
+READs with the input buffer empty and no back-pressure. Give one READ a bad
+CRC and answer every request a fixed D cycles later by abandoning the packet
+in progress and sending a quad with the flagged marker in slot 0 followed by
+the replay from ``lnk_retry_seq``, for D from 56 to 66 (one case each).
+Every READ must be accepted exactly once and in order, and ``SEQ_ERRORS``
+must stay 0. Up to D = 61 there must be one request, and from D = 62 on two.
+A second set sets ``RETRY_TIMEOUT`` to 16, leaves a backlog of five or six
+quads in the input buffer by withholding credits until it fills, and answers
+after 7, 8 or 9 cycles, which with that backlog meets the window of M2. Every
+READ must again be accepted exactly once and in order, after one request
+when the parser takes the marker's quad in cycle E - 2 or earlier, E being
+the edge at which the repeat is due, and after two otherwise. T8 is not in
+``test=models``.
+
 Running
 -------
 
@@ -458,7 +611,7 @@ Running
 ``make model-variants`` rebuilds and runs the counterexamples. Neither runs in
 CI. Both need the Debian package ``rumur``. The generated C is compiled with
 ``cc -std=gnu11 -O2 -mcx16`` and ``-lpthread``, and rumur is run with
-``--deadlock-detection off``, because the liveness property and the drain
-check cover deadlock, and with ``--pack-state off``, which is faster at these
-sizes. The two runs together take about two minutes with compilation, and
-the variants about eight, most of it compiling.
+``--threads 4``, with ``--deadlock-detection off``, because the liveness
+property and the drain check cover deadlock, and with ``--pack-state off``,
+which is faster at these sizes. The two runs together take about six
+minutes with compilation, and the variants about ten, most of it compiling.

@@ -43,7 +43,8 @@ header and the last half is the tail. The halves in between are write data.
      - requester's tag, returned in the tracking entry
    * - 55:22
      - ``addr``
-     - byte address, 34 bits; bits 3:0 are ignored
+     - byte address, 34 bits. READ and WRITE ignore bits 3:0, and mode
+       packets ignore bits 1:0
    * - 63:56
      - reserved
      - covered by the CRC, otherwise ignored
@@ -98,7 +99,7 @@ header and the last half is the tail. The halves in between are write data.
 
 The low three bits of a READ or WRITE code are the size code, ``size`` = 16
 (code + 1) bytes. A mode packet takes its 16-bit register address from
-``addr[15:0]``.
+``addr[15:0]`` and, as the register port does, ignores bits 1:0.
 
 Write data word ``j`` (half ``j+1``) holds the bytes from ``A + 8j`` to
 ``A + 8j + 7``, byte ``k`` of the word in bits ``8k+7:8k``, where ``A`` is
@@ -136,7 +137,8 @@ Every packet except NULL and RETRY carries an 8-bit sequence number, one
 higher (modulo 256) than the packet before it. The first packet after reset
 carries 0. The block reports the number of the last packet that it accepted
 on ``lnk_ack_seq``. The link layer keeps every packet in its retry buffer
-until it is acknowledged there, and never has more than 128 packets sent and
+until it is acknowledged there, never sends again a packet that
+``lnk_ack_seq`` has covered, and never has more than 128 packets sent and
 not acknowledged. A comparison of two sequence numbers is therefore never
 ambiguous, even when the block drops traffic for a long time. The limit of
 128 is exact for the rule on packets behind the expected number below: with
@@ -210,26 +212,41 @@ the parser hunts again.
 
 The error state ends only on the good marker that ended the current hunt.
 Every hunt, whether it follows an error, a bad marker or a repeated request,
-drops everything parsed before it began, markers included. Otherwise a marker
-parsed just before a repeated request would end the error state while the
-parser hunts again, and with the next marker lost the link would stall
-(finding M1). A packet open when a hunt starts is closed as dropped, and the
-parser takes nothing else from the quad in which the hunt starts, so a
-marker in that quad is missed and the repeated request recovers it
+drops everything parsed before it began, markers included (finding M1).
+A hunt is due in the cycle in which ``lnk_retry_req`` rises, or after a bad
+marker in the cycle in which a request would rise for it, and starts in the
+first cycle from then on in which ``front_hold`` is low.
+In that cycle the parser takes no quad and closes an open packet as dropped,
+and it looks for the marker in every slot of the next quad that it takes
 (finding M6). The link layer may abandon a packet in progress to send its
 marker, since the parser handles it like any other cut-off packet.
 
 If no good marker arrives within ``RETRY_TIMEOUT`` cycles (64 after reset)
 of the last request, the request is repeated with the same number and the
-parser hunts again. A good marker that reaches the checker in the cycle in
-which the timeout expires is taken, and the request is not repeated
-(finding M2). A lost or corrupted marker therefore can't stall the
-link. After the marker, any failure is a new error with a new request.
+parser hunts again. With no marker found, ``lnk_retry_req`` rises again
+exactly ``RETRY_TIMEOUT`` edges after it last rose. While a marker that the
+current hunt has found is on its way from the parser to the checker, the
+timer does not run out. In the cycle in which that marker is checked, a good
+one ends the error state and no request is repeated, and a bad one starts a
+new hunt and raises no request of its own, unless the timer ran out while it
+was on its way, in which case the request rises with the new hunt, up to two
+edges late. While hunting, the parser takes no quad in the timer's last
+cycle, so a marker that the hunt finds is on its way when the timer runs
+out. A good marker found before the timeout therefore ends the error state,
+whatever the link layer's answer time (finding M2). Counted at the link port
+while the input buffer is empty, the request is repeated at an edge only
+when the current hunt found no marker in the quads sampled up to two edges
+before it, and a marker sampled on the edge before it or later belongs to
+the hunt of the repeated request. A lost or corrupted marker therefore can't
+stall the link. After the marker, any failure is a new error with a new
+request.
 
 A packet with a good CRC and the expected number whose command is not one of
 the table above, or whose ``lng`` does not match its command, is accepted and
 counted in ``CMD_ERRORS``, but has no other effect. It takes no tracking
-entry and makes no block.
+entry and makes no block. A flit with ``cmd`` 0x03 and ``lng`` other than 1
+is not a RETRY packet. It is framed by its ``lng`` and checked like any
+packet, and one that passes counts in ``CMD_ERRORS``.
 
 The error is detected three cycles after the packet is parsed, so packets
 parsed in that window are dropped by the checker, and their write data is
@@ -332,7 +349,8 @@ assembler releases one.
    * - 51:20
      - ``{2'b00, A[33:4]}``
      - register read data
-     - ``{16'h0000, register address}``
+     - ``{16'h0000, addr[15:0]}``, the address as sent, bits 1:0
+       included
    * - 63:52
      - 0
      - 0
@@ -392,13 +410,15 @@ have no effect.
      - RW
      - 64
      - bits 15:0, cycles before a retry request is repeated; values below 16
-       act as 16
+       act as 16, and bits 31:16 read as 0. A new value applies from the next
+       request, and an interval already running ends with the old value
    * - 0x000C
      - ``FRAME_TIMEOUT``
      - RW
      - 32
      - bits 15:0, idle cycles before a partial packet is closed; values below
-       8 act as 8
+       8 act as 8, and bits 31:16 read as 0. A new value applies from the next
+       quad taken, and an interval already running ends with the old value
    * - 0x0010
      - ``CRC_ERRORS``
      - RW
@@ -413,7 +433,9 @@ have no effect.
      - ``CMD_ERRORS``
      - RW
      - 0
-     - accepted packets with an invalid command or length
+     - accepted packets with an invalid command or length, counted when the
+       splitter takes the packet's group, so under back pressure the count
+       can lag ``lnk_ack_seq`` by many cycles
    * - 0x001C
      - ``RETRY_REQUESTS``
      - RW
@@ -445,7 +467,8 @@ the access in the ``clk`` domain and raises ``reg_ack``, with ``reg_rdata``
 valid for a read, and holds both until ``reg_req`` falls. It then lowers
 ``reg_ack``, and the requester may start the next access once ``reg_ack`` is
 low. An access takes at most eight ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``.
+``reg_ack``, counted from the release of ``rst_n`` for an access that waits
+for a core reset.
 
 Tokens
 ------
@@ -497,18 +520,29 @@ synchronizers, two cycles of their own clocks. The minimum length of each is
 four cycles of its own clock.
 
 While the ``clk`` domain is in reset, no flit is stored, no token is
-returned, no block is issued, no credit is counted, ``trk_rd_ready`` is low,
-and no register access starts. The credit counters return to eight, the
+returned, no block is issued, no credit is counted, ``trk_rd_ready``,
+``lnk_retry_req``, ``trk_rd_data_valid`` and ``trk_cpl_valid`` are low, and
+no register access starts. The credit counters return to eight, the
 expected sequence number to 0, ``lnk_ack_seq`` to 0xFF, the tracking free
 lists to full and the registers to their reset values.
 
 The core-side half of the register handshake (its state, ``reg_ack`` and the
 read data) is reset by ``reg_rst_n``, synchronized into ``clk``, and not by
-``rst_n``. An access that the core performed before a core reset therefore
-completes with its data, and one that it had not yet performed waits until
-the core leaves reset and then reads or writes the reset values. A reset of
-``reg_clk`` alone ends any handshake in progress and leaves the registers and
-the core's traffic alone.
+``rst_n``. The assertion of either reset reaches the register access strobe,
+the core-side half of the handshake and the registers only through two-stage
+copies synchronous to ``clk``, so these change only at ``clk`` edges, a
+register is written whole or not at all, and read data is one access's. The
+registers and the strobe therefore enter a core reset together, two ``clk``
+edges after ``rst_n`` falls, and an access performed before that edge counts
+as performed before the reset. The access fields are captured while no
+request is registered, so they are stable from the ``reg_clk`` edge that
+registers a request until the one after it falls, and an access whose
+request was registered before ``reg_rst_n`` fell can still be performed,
+whole, up to three ``clk`` edges after the fall. An access that the core
+performed before a core reset therefore completes with its data, and one
+that it had not yet performed waits until the core leaves reset and then
+reads or writes the reset values. A reset of ``reg_clk`` alone ends any
+handshake in progress and leaves the registers and the core's traffic alone.
 
 The link layer and the vault switch share the core domain and are reset with
 ``rst_n``. Each synchronizes it itself, and the three may leave reset up to
@@ -576,7 +610,11 @@ Stalls
 
 The stages from the parser to the checker never stall. The only hold point
 is the parser, which takes no quad in a cycle in which ``front_hold`` is
-high, and the input buffer and the tokens absorb the wait. Cycle ``n`` is
+high, and the input buffer and the tokens absorb the wait. It also takes no
+quad in the cycle in which a hunt starts, nor, while hunting, in the last
+cycle of the retry timer. Every group is made in a cycle in
+which ``front_hold`` is low, at most one a cycle: a quad taken, or a packet
+closed by a hunt start or by the frame timeout. Cycle ``n`` is
 the clock period that begins at edge ``n``. The group of a quad taken in
 cycle ``n`` reaches the splitter in cycle ``n + 4``, and its write data is
 on the quad bus in cycle ``n + 2`` and in the staging buffers from cycle
@@ -589,8 +627,8 @@ FIFO, at most four items. A group is handled as follows:
 * A group that arrives while no group waits is taken whole in that cycle
   when it holds at most one mode packet, every packet that needs a tracking
   entry finds one in its lane's bank, and in every quadrant the limit is at
-  least the number of the group's requests, a request of two or more blocks
-  counted twice, plus its releases in that quadrant. Otherwise it waits in
+  least the group's items in that quadrant, which are its blocks there and
+  its releases there. Otherwise it waits in
   the head register.
 * A waiting group takes all its remaining packets in one cycle when their
   items fit every quadrant's limit, their banks have free entries, and at
@@ -621,7 +659,7 @@ its threshold in cycle ``n``:
        cycle ``n``, and the group that arrives in cycle ``n``
      - 4
      - 8
-     - 4 groups, of the quads taken in cycles ``n - 3`` to ``n``
+     - 4 groups, of cycles ``n - 3`` to ``n``
    * - write-data staging buffer of quadrant ``q``
      - entries captured and not yet drained or released, and the entries
        that the quad on the bus opens in ``q``
@@ -632,9 +670,10 @@ its threshold in cycle ``n``:
 
 An entry stops counting in the cycle after the item that drains or releases
 it leaves the command staging FIFO. The hold falls in the cycle after the
-first cycle in which neither count reaches its threshold. Below the
-thresholds the group store can still fill to seven groups and a staging
-buffer to 13 entries, which leaves room for one more quad. The rule is the
+first cycle in which neither count reaches its threshold. From counts
+below the thresholds, what is still to come fills the group store to at
+most its eight groups and a staging buffer to at most its 16 entries. The
+rule is the
 bound of finding M8 in :doc:`models` with the groups of the quads at edges 1
 to 3 and the entries of the quad at edge 1 taken at their largest, so the
 hold rises no later than that bound requires, and earlier when fewer groups
@@ -745,11 +784,23 @@ one cycle.
   register in the queue that is set in the cycle after an item leaves the
   FIFO. The count therefore equals the queue's own item count plus the item
   that left in the previous cycle: it never reads less than the FIFO holds.
-- The splitter sends at most ``8 - queue_used - block_total + queue_freed``
-  items to a quadrant, and at most four in a cycle. Adding ``queue_freed``
-  back makes this the room that the FIFO's own count gives, exactly as if
-  the splitter read the queue's item count, while every term is a register
-  beside the splitter.
+- The splitter sends at most
+  ``max(0, 8 - (queue_used - queue_freed) - block_total + pops)`` items to
+  a quadrant, and at most four in a cycle, where ``block_total`` is the
+  number of items in the quadrant's block registers. ``queue_used -
+  queue_freed`` is the FIFO's own item count, and every term is a register
+  beside the splitter. Items sent now reach the FIFO two edges later, so
+  ``pops`` counts the pops of this cycle and the next when they are
+  certain: when ``queue_open`` is set, this cycle's pop counts if the FIFO
+  holds an item, and the next cycle's if it holds two or more or the block
+  registers hold any. ``queue_open`` is a register in the queue, loaded at
+  every edge with whether the slot count is 60 or less. With the slot
+  count at 60 or less in cycle ``n - 1``, the slot count plus the pending
+  push is at most 62 in cycle ``n`` and 63 in cycle ``n + 1``, below the 64
+  at which a pop waits, so both counted pops happen. A threshold of 61, or
+  one register more on the path, would not leave room for them.
+  The sum inside the bracket can be -1, only when ``queue_open`` falls
+  while nine items are counted, and the room is then zero for a cycle.
 - The FIFO pops its head when it holds an item and the head is a release or
   the block queue has room. A popped block command is loaded into the push
   registers beside the SRAMs (``push`` and ``push_item``) and written into
@@ -763,16 +814,17 @@ one cycle.
   slot count plus the pending push must be below 64. The pop thus reads
   registers only. Its path to the push registers crosses once, and the path
   from the slot count to the pop crosses once.
-- The FIFO, both counts, ``push`` and ``queue_freed`` are reset by the core
-  reset in the same cycle, so no item, push or freed flag outlives a
-  reset.
+- The FIFO, the splitter's count ``queue_used``, the queue's item count,
+  ``push``, ``queue_freed`` and ``queue_open`` are reset by the core reset
+  in the same cycle, so no item, push or flag outlives a reset.
 
 Without contention for a quadrant the push registers add one edge of
 latency, which the 11-edge requirement allows (see "Pipeline and latency").
 The slot room counts the pending push, so a pop may wait one cycle when the
 block queue holds 63 commands and issues one in the cycle of the push.
-Assertions in the RTL hold ``queue_used`` at eight or less, the item count
-at eight or less, and the slot count plus the pending push at 64 or less.
+Assertions in the RTL hold ``queue_used`` at nine or less (eight items and
+the previous cycle's pop), the item count at eight or less, and the slot
+count plus the pending push at 64 or less.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -826,9 +878,20 @@ three interfaces, all registered at the sender.
    * - ``front_hold``
      - splitter
      - the parser takes no quad in the next cycle
+   * - ``marker_coming``
+     - parser
+     - a marker that the hunt found is in the parser's output register or
+       the end stage
+   * - ``timer_last``
+     - checker
+     - the retry timer is at its last count, so a hunting parser takes no
+       quad
    * - ``queue_freed``
      - quadrant queue
      - one item left the command staging FIFO in the previous cycle
+   * - ``queue_open``
+     - quadrant queue
+     - the block queue held 60 commands or fewer in the previous cycle
 
 Size
 ~~~~

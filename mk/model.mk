@@ -2,7 +2,7 @@
 
 MODEL_DIR := build/model
 MODEL_NAMES := replay pipeline
-MODEL_RUMUR := rumur --deadlock-detection off --pack-state off
+MODEL_RUMUR := rumur --threads 4 --deadlock-detection off --pack-state off
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/murphi/%.m
@@ -26,6 +26,11 @@ model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 
 # each variant changes one rule back to the form that failed, and must fail
 # again with the same message
+# the marker rules fail only together with the old repeat rule, so their
+# variants put both back, and the pipeline ones run with the link answering
+# at any time, where the drain check finds them
+free_answer = s/answer: 0..RETRY_TIMEOUT-1 do/answer: 0..0 do/
+
 model_variant = \
 	mkdir -p $(MODEL_DIR)/variants && \
 	sed '$(3)' model/murphi/$(2).m > $(MODEL_DIR)/variants/$(1).m && \
@@ -38,13 +43,16 @@ model_variant = \
 .PHONY: model-variants
 model-variants:
 	@$(call model_variant,replay_any_marker,replay,s/MARKER_RULE: CURRENT_HIT/MARKER_RULE: ANY_MARKER/,every packet accepted)
-	@$(call model_variant,replay_old_hit,replay,s/MARKER_RULE: CURRENT_HIT/MARKER_RULE: HUNT_HIT/,every packet accepted)
+	@$(call model_variant,replay_old_hit,replay,s/MARKER_RULE: CURRENT_HIT/MARKER_RULE: HUNT_HIT/;s/REPEAT_WITH_MARKER: false/REPEAT_WITH_MARKER: true/,every packet accepted)
 	@$(call model_variant,replay_wide_window,replay,s/WINDOW: 2;/WINDOW: 3;/,taken as behind)
 	@$(call model_variant,replay_full_window,replay,s/WINDOW: 2;/WINDOW: 4;/;s/DROP_BEHIND: true/DROP_BEHIND: false/,ack names the wrong packet)
 	@$(call model_variant,replay_no_ack_timeout,replay,s/^  base < next & send = next & !owe_marker/  false/,every packet accepted)
-	@$(call model_variant,pipeline_any_marker,pipeline,s/MARKER_RULE: CURRENT_HIT/MARKER_RULE: ANY_MARKER/,drains after every error)
-	@$(call model_variant,pipeline_old_hit,pipeline,s/MARKER_RULE: CURRENT_HIT/MARKER_RULE: HUNT_HIT/,drains after every error)
-	@$(call model_variant,pipeline_cut_quad,pipeline,s/CUT_QUAD_SKIPPED: true/CUT_QUAD_SKIPPED: false/,two packets in one lane)
+	@$(call model_variant,pipeline_any_marker,pipeline,s/MARKER_RULE: CURRENT_HIT/MARKER_RULE: ANY_MARKER/;s/REPEAT_WITH_MARKER: false/REPEAT_WITH_MARKER: true/;$(free_answer),drains after every error)
+	@$(call model_variant,pipeline_old_hit,pipeline,s/MARKER_RULE: CURRENT_HIT/MARKER_RULE: HUNT_HIT/;s/REPEAT_WITH_MARKER: false/REPEAT_WITH_MARKER: true/;$(free_answer),drains after every error)
+	@$(call model_variant,pipeline_repeat_on_way,pipeline,s/REPEAT_WITH_MARKER: false/REPEAT_WITH_MARKER: true/,at most one repeat on a clean channel)
+	@$(call model_variant,pipeline_take_last_cycle,pipeline,s/TIMER_LAST_IDLE: true/TIMER_LAST_IDLE: false/,at most one repeat on a clean channel)
+	@$(call model_variant,pipeline_hunt_start_quad,pipeline,s/HUNT_START_IDLE: true/HUNT_START_IDLE: false/,two packets in one lane)
+	@$(call model_variant,pipeline_hunt_while_held,pipeline,s/HUNT_WHILE_HELD: false/HUNT_WHILE_HELD: true/,group store overflow)
 	@$(call model_variant,pipeline_timeout_held,pipeline,s/TIMEOUT_WHILE_HELD: false/TIMEOUT_WHILE_HELD: true/,error without a fault)
-	@$(call model_variant,pipeline_hold_ahead,pipeline,s/HOLD_AHEAD: 2;/HOLD_AHEAD: 1;/,fifo overflow)
+	@$(call model_variant,pipeline_hold_ahead,pipeline,s/HOLD_AHEAD: 2;/HOLD_AHEAD: 1;/,group store overflow)
 	@$(call model_variant,pipeline_drop_oldest,pipeline,s/DROP_FREES_OLDEST: false/DROP_FREES_OLDEST: true/,without its data)

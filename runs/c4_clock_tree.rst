@@ -1,5 +1,5 @@
 C4: clock tree with the gate balance per clock
-=============================================
+==============================================
 
 Run C4 builds the clock tree of the RTL of commit 5e6fa21 (push registers
 by the queue SRAMs) with the flow of commit 736dcf6 (``make cts``, 8

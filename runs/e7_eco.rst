@@ -1,5 +1,5 @@
 E7: the ECO with an estimate under the extracted parasitics
-==========================================================
+===========================================================
 
 Run E7 is ``make eco`` at commit 14744f4 on run R4's routed database in the
 flow's own folder (8 threads, nothing else running beside the route), then

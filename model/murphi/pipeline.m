@@ -11,7 +11,8 @@ const
   IDS: 8;
   FAULTS: 2;
   ENDS: SLOTS + 1;
-  DRAIN_CYCLES: 16;
+  RETRY_TIMEOUT: 8;
+  DRAIN_CYCLES: 24;
 
   -- which good marker ends the error state
   ANY_MARKER: 0;
@@ -27,9 +28,21 @@ const
   -- FRAME_TIMEOUT when this is set
   TIMEOUT_WHILE_HELD: false;
 
-  -- a cut-off packet is closed in the first hunting quad, and the rest of
-  -- that quad is skipped, when this is set
-  CUT_QUAD_SKIPPED: true;
+  -- the parser takes no quad in the cycle in which a hunt starts when this
+  -- is set, and otherwise hunts in it after closing an open packet
+  HUNT_START_IDLE: true;
+
+  -- a hunt starts in the cycle after the hunt command even while front_hold
+  -- is high when this is set
+  HUNT_WHILE_HELD: false;
+
+  -- while hunting, the parser takes no quad in the retry timer's last cycle
+  -- when this is set
+  TIMER_LAST_IDLE: true;
+
+  -- the request is repeated while a marker found by the current hunt is on
+  -- its way to the checker when this is set
+  REPEAT_WITH_MARKER: false;
 
   -- a dropped packet frees the oldest entries of the buffer instead of its
   -- own when this is set
@@ -46,6 +59,7 @@ type
   end_count_t: 0..ENDS;
   ticket_t: 0..15;
   choice_t: 0..4;
+  timer_t: 0..RETRY_TIMEOUT;
 
   role_t: enum {header, body, marker, idle};
   kind_t: enum {read, write, retry, garbage};
@@ -123,10 +137,14 @@ type
     link_owed: owed_t;
     link_quadrant: quadrant_t;
     request_pending: boolean;
+    answer_time: timer_t;
+    answer_left: timer_t;
+    answer_later: timer_t;
     faults: 0..FAULTS;
     faulted: boolean;
 
     -- parser framing state
+    hunt_command: boolean;
     hunting: boolean;
     owed: owed_t;
     open: packet_t;
@@ -141,6 +159,8 @@ type
 
     -- checker
     in_error: boolean;
+    retry_left: timer_t;
+    repeats: 0..2;
 
     -- back end
     groups: array[0..GROUP_DEPTH-1] of group_t;
@@ -153,8 +173,8 @@ type
   end;
 
   -- inputs of one edge
-  --   event: 1 RETRY_TIMEOUT expires, 2 FRAME_TIMEOUT expires, 3 the head
-  --     group's tracking banks are full
+  --   event: 1 RETRY_TIMEOUT expires (link answering at any time only),
+  --     2 FRAME_TIMEOUT expires, 3 the head group's tracking banks are full
   --   room: the quadrant's queue takes its staging head
   --   fault: on slot 0, 1 crc, 2 length, 3 marker crc, 4 marker flag
   --   choice: per slot, 0 no quad, 1 read or body, 2 write, 3 marker,
@@ -214,7 +234,7 @@ end;
 
 function drained(var x: machine_t): boolean;
 begin
-  return !x.in_error & !x.hunting & x.owed = 0 & !x.request_pending
+  return !x.in_error & !x.hunt_command & !x.hunting & x.owed = 0 & !x.request_pending
     & stage_empty(x.parsed) & stage_empty(x.tagged) & stage_empty(x.captured)
     & x.group_count = 0
     & x.staging_count[0] = 0 & x.staging_count[1] = 0
@@ -403,7 +423,32 @@ end;
 
 -- checker, edge 4
 
-procedure check(var x: machine_t; s: stage_t; timeout: boolean; var hunt: boolean);
+-- the link answers a request after answer_time edges, or at any time when
+-- that is 0, and a request that rises while another waits for its answer
+-- is answered after it. A third one replaces the second.
+procedure request_retry(var x: machine_t; repeat: boolean);
+begin
+  if x.answer_time = 0 then
+    if x.request_pending then
+      x.answer_later := 1;
+    endif;
+  else
+    if x.request_pending then
+      x.answer_later := x.answer_time;
+    else
+      x.answer_left := x.answer_time;
+    endif;
+    x.retry_left := RETRY_TIMEOUT;
+    if !repeat then
+      x.repeats := 0;
+    elsif x.repeats < 2 then
+      x.repeats := x.repeats + 1;
+    endif;
+  endif;
+  x.request_pending := true;
+end;
+
+procedure check(var x: machine_t; s: stage_t; timeout: boolean; var hunt: boolean; var requested: boolean);
 var g: group_t;
     member: member_t;
     keep: boolean;
@@ -412,6 +457,7 @@ begin
   g.count := 0;
   g.tracked := false;
   hunt := false;
+  requested := false;
 
   for e: 0..ENDS-1 do
     if e < s.end_count then
@@ -419,8 +465,10 @@ begin
         undefine member;
         member.accepted := false;
         keep := false;
+        -- left out in the variants that drop such a marker, which fail later
         if x.in_error & p.kind = retry & p.hit & s.stale then
-          cover "marker of an earlier hunt reaches the checker" true;
+          assert REPEAT_WITH_MARKER | !TIMER_LAST_IDLE
+            "marker of an earlier hunt reaches the checker";
         endif;
 
         if !x.in_error then
@@ -433,7 +481,8 @@ begin
           else
             assert x.faulted "error without a fault";
             x.in_error := true;
-            x.request_pending := true;
+            request_retry(x, false);
+            requested := true;
             hunt := true;
           endif;
         elsif p.kind = retry
@@ -481,12 +530,14 @@ begin
 
   -- a marker in the same cycle cancels the timeout
   if x.in_error & timeout then
-    x.request_pending := true;
+    request_retry(x, true);
+    requested := true;
     hunt := true;
   endif;
 
-  if g.count > 0 then
-    assert x.group_count < GROUP_DEPTH "group fifo overflow";
+  -- every group with a packet end enters the store, even with nothing kept
+  if s.end_count > 0 then
+    assert x.group_count < GROUP_DEPTH "group store overflow";
     x.groups[x.group_count] := g;
     x.group_count := x.group_count + 1;
   endif;
@@ -750,17 +801,63 @@ end;
 
 -- one edge of clk
 
+function hunt_starts(var x: machine_t): boolean;
+begin
+  return x.hunt_command & (HUNT_WHILE_HELD | !x.front_hold);
+end;
+
+-- a marker that the current hunt found and that the checker has not yet
+-- reached
+function marker_ahead(var s: stage_t): boolean;
+begin
+  for e: 0..ENDS-1 do
+    if e < s.end_count then
+      if s.ends[e].kind = retry & s.ends[e].hit & !s.stale then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function marker_on_way(var x: machine_t): boolean;
+begin
+  return marker_ahead(x.parsed) | marker_ahead(x.tagged);
+end;
+
+-- the retry timer's last cycle is the edge of event 1 when the link answers
+-- at any time
+function timer_last(var x: machine_t; event: 0..3): boolean;
+begin
+  if x.answer_time = 0 then
+    return event = 1;
+  elsif x.in_error then
+    return x.retry_left = 1;
+  else
+    return false;
+  endif;
+end;
+
+function last_cycle_idle(var x: machine_t; event: 0..3): boolean;
+begin
+  return TIMER_LAST_IDLE & x.hunting & timer_last(x, event);
+end;
+
 procedure clock(var x: machine_t; in: input_t);
 var hunt: boolean;
+    requested: boolean;
     hold: boolean;
+    start: boolean;
+    on_way: boolean;
+    due: boolean;
     room: room_t;
     flit: array[slot_t] of flit_t;
     used: used_t;
     next_stage: stage_t;
-    cut: boolean;
     owed_after: owed_t;
 begin
   hold := hold_needed(x);
+  start := hunt_starts(x);
   for q: quadrant_t do
     room[q] := STAGING_DEPTH - x.staging_count[q];
   endfor;
@@ -782,11 +879,9 @@ begin
     if in.fault > 0 then
       x.faults := x.faults - 1;
       x.faulted := true;
+      x.repeats := 0;
     endif;
 
-    if in.choice[0] = 3 | in.choice[1] = 3 then
-      x.request_pending := false;
-    endif;
     owed_after := slot_owed(x, 1, in);
     if in.choice[1] = 3 then
       x.link_owed := 0;
@@ -806,6 +901,30 @@ begin
     endif;
   endif;
 
+  -- answer count, and a marker due while the parser is held
+  if in.choice[0] = 3 | in.choice[1] = 3 then
+    if x.answer_later > 0 then
+      if x.answer_time > 0 then
+        x.answer_left := (x.answer_later > 1) ? x.answer_later - 1 : 1;
+      endif;
+      x.answer_later := 0;
+    else
+      x.request_pending := false;
+      undefine x.answer_left;
+    endif;
+  elsif x.request_pending & x.answer_time > 0 then
+    if x.answer_left > 1 then
+      x.answer_left := x.answer_left - 1;
+    elsif x.front_hold then
+      x.repeats := 0;
+    elsif last_cycle_idle(x, in.event) then
+      cover "marker waits out the timer's last cycle" true;
+    endif;
+    if x.answer_later > 1 then
+      x.answer_later := x.answer_later - 1;
+    endif;
+  endif;
+
   -- back end
   for q: quadrant_t do
     if in.room[q] then
@@ -814,8 +933,22 @@ begin
   endfor;
   split(x, in.event != 3, room);
 
+  -- retry timer, held at its last count while a marker of the current hunt
+  -- is on its way
+  on_way := marker_on_way(x);
+  due := timer_last(x, in.event);
+  if x.answer_time > 0 & due & on_way & !REPEAT_WITH_MARKER then
+    cover "repeat held off by a marker on its way" true;
+  endif;
+
   -- checker and capture
-  check(x, x.captured, in.event = 1, hunt);
+  check(x, x.captured, due & (REPEAT_WITH_MARKER | !on_way), hunt, requested);
+  if !x.in_error then
+    undefine x.retry_left;
+    x.repeats := 0;
+  elsif x.answer_time > 0 & !requested & !due then
+    x.retry_left := x.retry_left - 1;
+  endif;
   capture(x, x.tagged);
   x.captured := x.tagged;
   x.captured.open_count := 0;
@@ -830,15 +963,24 @@ begin
   if x.owed > 0 then
     used[x.open.lane] := true;
   endif;
-  cut := x.hunting & x.owed > 0;
-  if cut then
-    cover "open packet cut off by a hunt" true;
-    x.open.good := false;
-    close_packet(x, next_stage);
-    x.owed := 0;
+
+  -- the hunt command waits while front_hold is high, and the cycle in which
+  -- the hunt starts closes an open packet and takes no quad
+  if x.hunt_command & !start then
+    cover "hunt command waits for the hold" true;
+  endif;
+  if start then
+    x.hunt_command := false;
+    x.hunting := true;
+    if x.owed > 0 then
+      cover "open packet cut off by a hunt" true;
+      x.open.good := false;
+      close_packet(x, next_stage);
+      x.owed := 0;
+    endif;
   endif;
 
-  if in.choice[0] > 0 & !(CUT_QUAD_SKIPPED & cut) then
+  if in.choice[0] > 0 then
     for s: slot_t do
       parse_flit(x, flit[s], next_stage, used);
     endfor;
@@ -853,9 +995,10 @@ begin
   endif;
   x.parsed := next_stage;
 
-  -- hunt from the next quad, and what is already parsed is stale
+  -- what is already parsed is stale, and the hunt starts at the first edge
+  -- without the hold
   if hunt then
-    x.hunting := true;
+    x.hunt_command := true;
     x.parsed.stale := true;
     x.tagged.stale := true;
     x.captured.stale := true;
@@ -878,7 +1021,15 @@ begin
     in.room[q] := x.staging_count[q] > 0;
   endfor;
 
-  if x.front_hold | !x.request_pending & x.link_owed = 0 then
+  if x.in_error & !x.request_pending
+     & x.parsed.end_count = 0 & x.tagged.end_count = 0 & x.captured.end_count = 0 then
+    in.event := 1;
+  else
+    in.event := 0;
+  endif;
+
+  if x.front_hold | hunt_starts(x) & HUNT_START_IDLE | last_cycle_idle(x, in.event)
+     | !x.request_pending & x.link_owed = 0 then
     in.choice[0] := 0;
     in.choice[1] := 1;
   elsif x.request_pending then
@@ -889,13 +1040,9 @@ begin
     in.choice[1] := (x.link_owed = 2) ? 1 : 4;
   endif;
 
-  if x.in_error & !x.request_pending
-     & x.parsed.end_count = 0 & x.tagged.end_count = 0 & x.captured.end_count = 0 then
-    in.event := 1;
-  elsif x.owed > 0 & !x.hunting & in.choice[0] = 0 & !x.front_hold then
+  if in.event = 0 & x.owed > 0 & !x.hunting & !x.hunt_command & in.choice[0] = 0
+     & !x.front_hold then
     in.event := 2;
-  else
-    in.event := 0;
   endif;
   return in;
 end;
@@ -913,14 +1060,22 @@ begin
   return drained(x);
 end;
 
+-- with answer_time 0 the link answers a request at any time and
+-- RETRY_TIMEOUT may expire at any edge in the error state. Otherwise the
+-- marker is parsed answer_time edges after the request and the timer counts
+-- RETRY_TIMEOUT edges, as in the checker.
+ruleset answer: 0..RETRY_TIMEOUT-1 do
 startstate
 begin
   undefine m;
   m.link_owed := 0;
   m.request_pending := false;
+  m.answer_later := 0;
+  m.answer_time := (answer = 0) ? 0 : answer + 1;
   m.faults := FAULTS;
   m.faulted := false;
 
+  m.hunt_command := false;
   m.hunting := false;
   m.owed := 0;
   m.next_lane := 0;
@@ -932,6 +1087,7 @@ begin
   clear_stage(m.captured);
 
   m.in_error := false;
+  m.repeats := 0;
 
   m.group_count := 0;
   for q: quadrant_t do
@@ -940,6 +1096,7 @@ begin
     m.data_count[q] := 0;
   endfor;
 end;
+endruleset;
 
 -- link flits per edge: first is slot 0 with its fault (0 no quad, 1 to 3
 -- read or body, 4 to 6 write to quadrant 0, 7 to 9 write to quadrant 1,
@@ -976,14 +1133,18 @@ end;
 ruleset event: 0..3; room0: boolean; room1: boolean; first: 0..12; second: 1..4 do
 rule "clock"
   -- inputs only where they can matter
-  (event = 1 -> m.in_error)
-  & (event = 2 -> m.owed > 0 & !m.hunting & first = 0
+  (event = 1 -> m.in_error & m.answer_time = 0
+                & (REPEAT_WITH_MARKER | !marker_on_way(m)))
+  & (event = 2 -> m.owed > 0 & !m.hunting & !m.hunt_command & first = 0
                   & (TIMEOUT_WHILE_HELD | !m.front_hold))
-  & (event = 3 -> m.group_count > 0 & !m.groups[0].tracked)
+  & (event = 3 -> m.group_count > 0 & !m.groups[0].tracked & m.groups[0].count > 0
+                  & m.answer_time = 0)
   & (room0 -> m.staging_count[0] > 0)
   & (room1 -> m.staging_count[1] > 0)
   & (first = 0 -> second = 1)
   & (m.front_hold -> first = 0)
+  & (hunt_starts(m) & HUNT_START_IDLE -> first = 0)
+  & (last_cycle_idle(m, event) -> first = 0)
 
   -- faults within the budget, length faults on headers only
   & (first > 0 & first % 3 != 1 -> m.faults > 0)
@@ -992,6 +1153,16 @@ rule "clock"
   -- markers answer a request, and a packet in progress goes on
   & (first >= 10 | second = 4 -> m.request_pending)
   & !(first >= 10 & second = 4)
+
+  -- with a fixed answer time the marker leads the first quad the parser
+  -- takes from its due cycle on, and the queues take every block, which
+  -- keeps the run short
+  & (m.answer_time > 0 & (first >= 10 | second = 4)
+     -> first >= 10 & m.answer_left = 1)
+  & (m.answer_time > 0 & m.request_pending & m.answer_left = 1 & !m.front_hold
+     & !(hunt_starts(m) & HUNT_START_IDLE) & !last_cycle_idle(m, event) -> first >= 10)
+  & (m.answer_time > 0 -> room0 = (m.staging_count[0] > 0)
+                          & room1 = (m.staging_count[1] > 0))
   & (m.link_owed > 0 -> first <= 3 | first >= 10)
   & (m.link_owed = 2 & (first = 1 | first = 2)
      | m.link_owed = 0 & first >= 4 & first <= 9 -> second = 1 | second = 4)
@@ -1010,5 +1181,12 @@ invariant "no staging entry leaks"
     & m.staging_count[0] = 0 & m.staging_count[1] = 0)
   | (m.data_count[0] = 0 & m.data_count[1] = 0);
 
+-- every state reached with a fixed answer time is also reached with the
+-- link answering at any time, from which the drain starts the same
 invariant "drains after every error"
-  drains(m);
+  m.answer_time > 0 | drains(m);
+
+-- with the link's answers on time and no fault since the count restarted,
+-- the request is repeated at most once before the error state ends
+invariant "at most one repeat on a clean channel"
+  m.repeats < 2;

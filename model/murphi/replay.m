@@ -17,6 +17,10 @@ const
   -- without an error when this is set, and is an error otherwise
   DROP_BEHIND: true;
 
+  -- the request is repeated while a marker found by the hunt is on its way
+  -- to the checker when this is set
+  REPEAT_WITH_MARKER: false;
+
 type
   seq_t: 0..MODULUS-1;
   index_t: 0..PACKETS-1;
@@ -412,9 +416,23 @@ begin
   endif;
 end;
 
+function marker_on_way(): boolean;
+begin
+  for i: 0..PIPE_DEPTH-1 do
+    if i < pipe_count then
+      if pipe[i].kind = marker & pipe[i].hit then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- lnk_retry_req again after RETRY_TIMEOUT, at any time in this model
+-- except while the hunt's marker is on its way
 rule "retry timeout"
   in_error & reply_count < REPLY_DEPTH
+  & (REPEAT_WITH_MARKER | !marker_on_way())
 ==>
 begin
   request_retry();
