@@ -11,7 +11,13 @@ foreach port $case_held_inputs {
   set_case_analysis 0 [get_ports $port]
 }
 
-detailed_placement
+# A cell that global placement leaves over a macro can lie more than the default search (27 um) from
+# a legal row, since the queue macros are 28 um tall and their channels take no cells, so a failed
+# legalisation is tried again with twice the vertical reach.
+if {[catch {detailed_placement} message]} {
+  puts "detailed placement: $message; again with a vertical reach of 54 um"
+  detailed_placement -max_displacement {27 54}
+}
 optimize_mirroring
 check_placement -verbose
 
