@@ -30,3 +30,8 @@ up to the detailed route. Run G5 (``g5_incremental_repair.rst``) tried the
 second repair at global route inside an incremental route on its padded
 database, and run X1 (``x1_correlation.rst``) compared its global-route
 estimate with the extraction of its route after the first pass (R8).
+
+Runs P10 to P14, C5, C6 and G6 (``eco1_flow.rst``) took ECO 1, the patched
+copy of release 1.0's RTL, through the flow to the input of the detailed
+route, with P12 as release 1.0's placement on the same machine; P14 is
+CI's placement of the committed patch, which stopped in legalisation.

@@ -59,3 +59,11 @@ R7,2026-12-27,b23d9c0,"detailed route of F2, 8 threads beside other work: first 
 G5,2026-12-27,10ed545,"second repair at global route inside an incremental route with hold repair (margins 5 ps) on F2's padded database; not routed",+3.9,0,+4.8 (FF; global-route estimate),0 (GRT-0116 would stop it),,24157.9,141445,g5_incremental_repair.rst,1823,
 R8,2026-12-27,b23d9c0,"detailed route of F2's database with 12 threads, stopped after its first pass by a copy of flow/detail_route.tcl so that it writes its database (for X1): first pass 2,994 s to 41,513 violations as R6 and R7, beside CI",,,,,41513 after the first pass,,,x1_correlation.rst,4181,27260
 X1,2026-12-27,b912dd4,"global-route estimate of F2's 5_3_2_grt.odb against the extraction of R8 (make correlation): setup at SS -34.3 ps on the mean over the 20 worst endpoints, mostly cell delay behind the word clock-gate enables; hold at FF +2.5 ps; layer values not changed",-33.2 (extracted),-552.3 (extracted),-15.0 (FF; extracted),,,,,x1_correlation.rst,,4765
+P10,2026-12-28,cd8fd2a with a first ECO 1 patch,"detailed placement of ECO 1 whose retry timer read the parser's find in the take cycle: worst path from the link receiver through the marker find into retry_left (not taken)",-434.4,-29290.1,not judged,0,,21427.0,116050,eco1_flow.rst,,2705
+P11,2026-12-28,cd8fd2a with a second ECO 1 patch,"detailed placement of ECO 1 with the parser skipping the timer's last cycle: worst path the parser's framing (parsed_spill), whose logic ECO 1 leaves as it was",-204.3,-13638.2,not judged,0,,21311.0,115140,eco1_flow.rst,222,2712
+P12,2026-12-28,cd8fd2a,"detailed placement of release 1.0's RTL on the same machine and flow, for comparison with P11",-50.5,-1122.5,not judged,0,,21292.1,114364,eco1_flow.rst,220,2710
+C5,2026-12-28,cd8fd2a with a second ECO 1 patch,"clock tree and its repair on P11 (C4, release 1.0: -0.7 and -14.8 ps)",-1.8,-5.2,-13.6 (FF),,,23864.0,138911,eco1_flow.rst,1303,2934
+P13,2026-12-28,f5e08e4 (its ECO 1 patch with one line earlier),"detailed placement of ECO 1 with the staging room that counts certain pops: worst paths the parser's framing, as P11",-137.0,-8622.9,not judged,0,,21319.6,114808,eco1_flow.rst,174,2711
+C6,2026-12-28,f5e08e4 (its ECO 1 patch with one line earlier),"clock tree and its repair on P13; worst setup endpoint in the CRC slots as in release 1.0",-3.8,-7.7,-13.0 (FF),,,23875.5,139012,eco1_flow.rst,1242,2928
+G6,2026-12-28,f5e08e4 (its ECO 1 patch with one line earlier),"global route with both repair steps (the second inside an incremental route) on C6: the input of the detailed route; worst setup endpoints the quad queues' word clock-gate enables, as in release 1.0; not routed",-17.5,-231.6,+4.9 (FF; global-route estimate),0,,24116.7,141533,eco1_flow.rst,2302,5050
+P14,2026-12-28,71c375d (CI),"detailed placement of the committed ECO 1 patch in CI: DPL-0036 on one output register that global placement left inside a queue macro; flow/place.tcl then retries with 54 um of vertical reach (42c4334), which placed it",,,not judged,,,,,eco1_flow.rst,,

@@ -29,11 +29,24 @@ the same database gave **SIGNOFF PASS** with the release bars, 29 checks
 passed (run SO10). Record:
 [runs/rel1_release_run.rst](runs/rel1_release_run.rst).
 
-Version 1.1 is in progress and not yet released: its RTL, outline, limits
-and targets are those of 1.0, and the section [Toward release 1.1](#toward-release-11)
-says what has changed in the flow, the bench and the hand-off since, and
-what is still open. No release run has been made of it, so every figure in
-the table below belongs to release 1.0.
+ECO 1 is a functional change on release 1.0 for five faults: a retry
+livelock, a group-store overflow when a hunt starts while the parser is
+held, a torn register access at either reset's assertion, 12 edges of
+latency for a group with several multi-block requests, and throughput below
+a quad every cycle. Its RTL, property harness and testbench changes are
+patches in [eco/eco1/](eco/eco1/), which `make` applies to a copy of the
+frozen sources in `build/eco1/src`, so release 1.0's RTL and scripts are
+unchanged. `make signoff-1.0` builds and signs off release 1.0's RTL with
+the current flow, and commit b23d9c0 rebuilds the release itself. The specification, the
+interface, the integration notes, the protocol models and the design review
+state the changed rules. **ECO 1 is not signed off.** Its layout is a new
+run of the patched RTL through the same flow on release 1.0's floorplan
+(`make signoff`, configuration `signoff/scilla_rqd_eco1.toml` with a
+`[frozen]` table that holds the ports, pins, pin order and outline to
+release 1.0's floorplan), and that run has not yet been carried past
+global routing (section [ECO 1](#eco-1)).
+
+## Release 1.0
 
 REL1 ran at commit ea6e720 up to the first ECO round and was resumed
 after a stop of the working period at commit 908bc61, in the same clone
@@ -85,8 +98,6 @@ levels, faults and record were not applicable (record: the run wrote
 `runs/signoff.csv`). Timing through the SRAMs rests on their typical-only
 views and is an estimate, and so are power and IR drop.
 
-## Release 1.0
-
 Version 1.0 is commit b23d9c0. Its RTL, constraints, flow and check files
 are those of ea6e720, on which the release run REL1 started.
 
@@ -98,10 +109,93 @@ are those of ea6e720, on which the release run REL1 started.
 | Own scripts | prove-checker, fourstate, scan-shift, clock-report and targets pass, and each one's test fails on its bad input, as it must | REL1 |
 | Hand-off views and checks | GDS, abstract LEF, func and shift SDCs, SS, TT and FF Liberty, netlist, SPEF, scan description, clock report and pin map built from the final database; port budgets, LEF and GDS pins (2,303 of 2,303 shapes) and scan tracing pass, and each check fails on its bad input | REL1 |
 
-## Toward release 1.1
+## ECO 1
 
-These changes have landed since 1.0. Each was tried as its run says, and
-none has yet been through a release run.
+Each fault has a test in the project's own testbench that fails on release
+1.0 and passes on ECO 1 (`make eco1-test-1.0` runs the ECO's bench on release
+1.0's RTL and requires those runs to fail). The twelve runs of `make test`
+pass on ECO 1.
+
+| Fault | Change | Test |
+|---|---|---|
+| A link layer whose marker is taken just before the retry timer runs out livelocks the link: each repeated request drops the marker that answers the last | The timer holds at its last count while a marker that the hunt found is between the parser and the check stage, and the parser takes no quad while hunting in the timer's last cycle, so every marker found before the timeout ends the error state | `test=errors`: answer times 56 to 66 at `RETRY_TIMEOUT` 64 (60 to 62 fail on 1.0) and 4 to 13 at 16 behind a backlog (8 to 10 fail); `test=models`: T1 and T4; `make model`: the pipeline model with fixed answer times, and a variant for each rule put back |
+| A hunt that starts with a packet open while the parser is held closes it into a group that the hold has not budgeted, so the group FIFO overflows | A hunt waits for a cycle in which `front_hold` is low, so every group is made in such a cycle | `test=backpressure`: the hunt under the hold after 14 to 37 quads (24 overflows on 1.0); `make model`: variant `pipeline_hunt_while_held` |
+| Either reset's asynchronous assertion reaches the register port's access strobe, so a register write or the read data can be torn | The registers, the strobe and the core half of the handshake take each reset's assertion through two-stage copies in `clk` | `make eco1-reset-async` (Icarus, 204 cases of each reset asserted in 0.1 ns steps around the strobe; 184 fail on 1.0, `make eco1-reset-async-test`) |
+| A group with several multi-block requests and no contention takes 12 edges | The arrival test counts the group's items in each quadrant exactly | `test=latency`: the quad of the fault, a quad with two 64-byte reads, 40 random quads (12 edges on 1.0), and groups of eight items in one quadrant |
+| The workload accepts fewer quads than one a cycle | The room of each command staging FIFO counts the pops that the block queue is certain to take | `make eco1-throughput`: the workload over seeds 1 to 48 and five neighbour timings (credits 1 to 4 cycles, reads 5 to 40 cycles after readable, and the four corners of those ranges), 17,800 cycles measured after cycle 200: all 240 runs accept 100% of quads; release 1.0 gives 37 of 48 seeds at 100%, worst 99.966% (`make eco1-throughput-test`), and the mended arrival test alone 44 to 47, worst 99.983% |
+
+The changed rules went through the design review (rows E1 to E10 of
+[doc/design_review.rst](doc/design_review.rst)) and the protocol models
+([doc/models.rst](doc/models.rst), findings M1, M2, M6 and M8). The review
+found one fault beyond the five: a repeated request that crosses the marker
+answering the last one lets the block accept a replay in full, and the link
+layer's answer to the repeat then resends packets already acknowledged. The
+interface now requires the link layer never to send again a packet that
+`lnk_ack_seq` has covered ([doc/interface.rst](doc/interface.rst), Retry),
+and the bench's link layer follows it. An integrator must check this rule of
+the link layer.
+
+The layout of ECO 1 has been run through global routing, with the patch
+of commit f5e08e4 except one line that then selected the staging room's
+cases by indexing and now does so with nested conditionals, the same logic
+(record [runs/eco1_flow.rst](runs/eco1_flow.rst)):
+
+| Stage | ECO 1 | Release 1.0 | Runs |
+|---|---|---|---|
+| Standard cells, flops after synthesis | 113,944, 33,571 | 113,787, 33,562 | synthesis of P13 and P12 |
+| Setup WNS at SS after detailed placement | -137.0 ps (the parser's framing, unchanged by ECO 1) | -50.5 ps on the same machine and flow | P13, P12 |
+| Setup at SS and hold at FF after the clock tree and its repair | -3.8 ps, -13.0 ps | -0.7 ps, -14.8 ps | C6, C4 |
+| Setup at SS and hold at FF at the input of the detailed route (global-route estimate) | -17.5 ps (TNS -231.6), +4.9 ps; no overflow | +3.9 ps, +4.8 ps with the same second repair | G6, G5 |
+| Cells, hold cells at that point | 141,533, 22,417 (6.77% of cell area) | 141,445, 22,844 | G6, G5 |
+
+CI's placement of the committed patch then stopped on one output register
+that global placement had left inside a 28 um tall queue macro (DPL-0036,
+run P14); the placement stage now tries a failed legalisation again with
+twice the vertical reach, and CI's placement passes.
+
+The worst setup endpoints at the input of the detailed route are the quad
+queues' word clock-gate enables, as in release 1.0, whose logic ECO 1 does
+not change. The first form of the retry timer's mend, which read the
+parser's find in the take cycle, placed at -434.4 ps on a path from the
+link receiver into the timer (P10) and was replaced by the parser's skip of
+the timer's last cycle.
+
+The flow's two post-route ECO rounds (`flow/eco.tcl`) repair what the
+extraction of the route leaves, and run on ECO 1's route as they did on
+release 1.0's; no metal change of release 1.0 was written for its database
+alone, so none is set aside.
+
+Open items of ECO 1:
+
+- The layout of ECO 1 has not been carried past global routing, so it has
+  no detailed route, post-route ECO, sign-off, hand-off views or release
+  run. `make signoff` builds them from this commit. At REL1's stage times
+  (22,537 s to the GDS and 6,677 s of sign-off) that is about eight hours,
+  more than a working period allows after its start.
+- The sign-off command's checks of ECO 1 other than those that CI runs
+  (gate simulation, equivalence, crossings with the new reset copies,
+  timing, layout, power, `[frozen]`) have not run on it.
+- The reset bench looks inside the design and runs in Icarus outside the
+  sign-off bench, since a zero-delay simulation at the ports cannot show a
+  torn access.
+- Several of the new bench cases sweep around a fault's boundary and pass
+  on release 1.0 as well; the cases that fail there are named in the table
+  above.
+- The bench's link layer does not use a token in the cycle in which it is
+  on `lnk_token`, which the interface allows, so the throughput figures are
+  for a link layer one cycle slower to reuse a token.
+- The pipeline model took 337 s at 4 threads (`make model`), past the five
+  minutes that a model may run; it has not yet been cut down or timed at
+  more threads.
+- The room of the staging FIFO (E8 to E10) and the register port's reset
+  copies have no formal proof; they rest on the RTL's assertions in every
+  bench run and on the design review's exhaustive search, which is not
+  kept.
+
+## Flow changes since release 1.0
+
+These flow changes have landed since 1.0. Each was tried as its run says,
+and none has yet been through a release run.
 
 | Change | Result | Run |
 |---|---|---|
@@ -112,29 +206,33 @@ none has yet been through a release run.
 | Each output of the hand-off models carries an earliest clock-to-output beside the latest; the budget check holds it to flat timing and a read-back in sta requires hold to take it | all 1,627 outputs at SS, TT and FF within 0.01 ps, and each check fails on its bad input, on a clock-tree stand-in database | stand-in, not a final database |
 | `+test=errors` checks how each retry hunt ends, and the model drops markers parsed before a hunt; its 48 cases run from one table, so the bench builds about as fast as before (11:13 against 11:27 for `make bench` on a loaded machine; 25:53 with one task per case) | 12 of 12 runs pass; the mutants check still kills 29 of 30 (mutant 30, below) and all 20 of the control draw | CI of b912dd4 |
 | `make correlation` compares the global-route estimate with the extraction of the detailed route | on 1.0's database, setup at SS lost 34.3 ps on the mean over the 20 worst extracted endpoints, mostly as cell delay (+21.0 ps) and wire delay (+16.3 ps) behind the quad queues' word clock-gate enables; hold at FF moved by +2.5 ps; the layer values that would fit the extraction are listed but not applied | X1 (R8, the route after its first pass at 12 threads) |
-| CI leaves detailed placement, the floorplan targets and the early sign-off to `make place` and `make signoff` | passed in 1,802 s in a clean clone with an empty HOME, beside the 12-thread route R8 on 15 cores (load up to 18), so not a measure of CI alone; the mutant check took 1,798 s of it | b912dd4 |
+| CI runs ECO 1: the sign-off front checks and the bench of the patched copy, its flow through detailed placement, the floorplan and scan check on that placement and on settings that route on M8, which it must reject, and the early sign-off on that placement | passed in 1,435 s (23.9 minutes) in a clean clone with an empty HOME, 8 threads, nothing else running; the mutant check alone took 1,432 s of it, so CI misses its aim of about 20 minutes (open item below). The placement retried its legalisation once (DPL-0036, as in P14), the floorplan and scan check passed and rejected the M8 settings, and the early sign-off passed placement (taps), exceptions, constrained and sdc | 42c4334 |
 
 Open items:
 
-- The release run of 1.1 has not been made. REL1 took 32,851 s and was
-  resumed across a stop; the changes above remove one pin access from each
-  ECO route session, run the own steps beside the sign-off, and are meant
-  to leave the ECO a few dozen cells, but a whole run has not measured them.
+- No whole run of `make signoff` has been made since REL1, which took
+  32,851 s and was resumed across a stop. The changes above remove one pin
+  access from each ECO route session, run the own steps beside the
+  sign-off, and are meant to leave the post-route ECO a few dozen cells,
+  but a whole run has not measured them.
 - The thread count of the detailed route is not yet chosen on a quiet
   machine. Its first pass took 3,695 s at 8 threads (R7, 25.2 GB) and
   2,994 s at 12 threads (R8, 27.3 GB), both beside other work and with CI
   beside R8, against 2,145 s for R6's first pass at 8 threads alone. The
   route stays pinned at 8 threads until both counts are timed alone.
-- CI has not been timed on a quiet machine since its steps changed; under
-  load it took 1,802 s, against the aim of about 20 minutes.
+- CI misses its aim of about 20 minutes: 1,435 s with every check that it
+  must run (42c4334), of which the sign-off command's mutant check takes
+  1,432 s beside the flow through detailed placement and the early
+  sign-off.
 - The margins of the repair at global route are a first setting and have
   not been derived from the comparison with the extraction, whose setup
   loss on the clock-gate enables (up to 45.9 ps on one endpoint) is larger
   than any margin yet tried. The estimate's layer values are unchanged.
 - Mutant 30 of the sign-off command's draw (`rtl/rqd_checker.sv` line
-  156, `check_marker[i] && marker_allowed` stuck at 0 for `i = 2`, the
-  third packet of a group) survives every bench run, and the mutants check
-  passes with 29 of 30 killed. The mutant changes no output: `make
+  156, line 158 in ECO 1's copy, `check_marker[i] && marker_allowed` stuck
+  at 0 for `i = 2`, the third packet of a group) survives every bench run,
+  and the mutants check passes with 29 of 30 killed, on release 1.0 and on
+  ECO 1 (CI of 42c4334). The mutant changes no output: `make
   prove-checker` proves that `check_marker[2] && marker_allowed` never
   holds after reset, since a marker that ends a hunt is always the oldest
   packet of its group, as the specification requires. The command's own
@@ -149,19 +247,16 @@ Open items:
   clips in its DRC passes, which use a fixed 14 GCells. Every route of REL1
   still ended at 0 violations.
 
-Listed miss of the testbench, not among the CI runs (a failing run there
-would stop every landing): `+test=workload +seed=N` accepts 99.98 to
-99.99% of quads on 4 of seeds 1 to 20 (seeds 6, 8, 13 and 18; seed 8:
-99.98, first edge without a quad 6537). The parser's group hold stopped the
-tokens after a burst of blocks into one quadrant filled its command staging
-FIFO. `+test=regs` passes on seeds 1 to 20.
+Release 1.0's workload accepts 99.98 to 99.99% of quads on 4 of seeds 1 to
+20 (seeds 6, 8, 13 and 18; seed 8: 99.98, first edge without a quad 6537),
+which ECO 1 mends (section [ECO 1](#eco-1)).
 
 The runs are recorded in [runs/](runs/) with excerpts in
 [runs/reports/](runs/reports/).
 
 ## Using it
 
-Tools: Verilator 5, Yosys with `read_slang`, OpenROAD, Icarus Verilog,
+Tools: Verilator 5, Yosys with `read_slang`, OpenROAD, Icarus Verilog, GNU patch,
 KLayout's Python module and ImageMagick (hand-off and picture), SBY with
 Z3 (`make prove-checker`), rumur (for `make model` only), and the `signoff` command, which is the
 project's sign-off and is needed for every check beyond the testbench. The
@@ -169,12 +264,17 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make test` | builds the testbench with Verilator and runs its twelve runs; the test command |
+| `make test` | builds the testbench of ECO 1 (release 1.0's sources with the patches in `eco/eco1/`, in `build/eco1/src`) with Verilator and runs its twelve runs; the test command |
+| `make test-1.0` | the same for release 1.0's own sources |
+| `make eco1-TARGET` | any target below on ECO 1, in `build/eco1` (as `make eco1-place`, `make eco1-grt`, `make eco1-check-floorplan`); `make eco1-file FILE=build/eco1/...` builds one file |
+| `make eco1-reset-async`, `make eco1-reset-async-test` | Icarus bench that asserts each reset in 0.1 ns steps around register accesses; the test variant must fail on release 1.0's register port |
+| `make eco1-throughput`, `make eco1-throughput-test` | the workload over seeds 1 to 48 and five neighbour timings, which must accept every quad; the test variant must fall short on release 1.0 |
+| `make eco1-test-1.0` | the bench of ECO 1 on release 1.0's RTL, whose runs with the new cases must fail |
 | `make fourstate` | four-state reset simulation of the RTL in Icarus |
-| `make model` | the two Murphi models (outside CI) |
+| `make model`, `make model-variants` | the two Murphi models (outside CI), and each variant that puts a rule back, which must fail |
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports |
 | `make ci-place` | the flow through global placement with its own checks |
-| `make check-floorplan` | holds a placed database to the floorplan and scan targets |
+| `make check-floorplan`, `make check-floorplan-test` | holds a placed database to the floorplan and scan targets; the test variant must reject settings that route on M8 |
 | `make gds` | clock tree, routing, both ECO rounds, fill and GDS (`FINISH_FROM=5_5_eco` leaves the second ECO round out, `FINISH_FROM=5_4_route` the whole ECO) |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, func and shift SDCs, a Liberty model for SS, TT and FF (each in its own session, with a late and an early clock-to-output at every output), netlist, SPEF, scan description, clock report by sink class and pin map, with the port-budget check, the models' read-back in sta and the LEF and GDS pin check |
 | `make handoff-budgets-test`, `make handoff-pins-test`, `make handoff-scan-test` | the hand-off checks on bad inputs, which they must reject (`handoff-budgets-test` runs `handoff-budgets-early-test` and `handoff-models-test` too) |
@@ -182,12 +282,15 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make prove-checker`, `make prove-checker-test` | SBY proof (smtbmc z3) that a retry marker never takes a group position but the oldest; the test variant must fail on a checker without the lane rotation |
 | `make unit-cells` | cells, flops, clock gates and area by unit from the flat synthesis |
 | `make doc-image` | the README picture from the final database |
-| `make signoff` (or `make`) | GDS, then `signoff run signoff/scilla_rqd.toml` beside the project's own scripts, each also on a bad input |
+| `make signoff` (or `make`) | ECO 1: release 1.0's floorplan (the `[frozen]` start), then ECO 1's GDS, then `signoff run signoff/scilla_rqd_eco1.toml` beside the project's own scripts, each also on a bad input |
+| `make signoff-1.0` | the same for release 1.0's sources and `signoff/scilla_rqd.toml` |
 | `make scan-shift`, `make scan-shift-test` | shift through all 17 chains of the final netlist in Icarus; the test variant must fail on a chain with a stage skipped |
 | `make clock-report`, `make clock-report-test` | skew, insertion and slew by sink class at every corner and mode |
 | `make targets`, `make targets-test` | SLVT share, hold-buffer area and placed utilisation |
-| `signoff run signoff/scilla_rqd.toml` | the sign-off |
+| `signoff run signoff/scilla_rqd_eco1.toml` | the sign-off of ECO 1 (`signoff/scilla_rqd.toml` for release 1.0) |
 
+Flow and check targets without the `eco1-` prefix work on release 1.0's
+sources in `build/flow`, while `make test` and `make signoff` work on ECO 1.
 `build/` holds every result; it may be a link to a cache folder.
 
 ## Documents
