@@ -258,8 +258,14 @@ of the order check overflowed their range after 2.6 million states.
 Results
 -------
 
-The final runs were made with ``make model`` on four threads. Every invariant,
-assertion and liveness property holds, and every cover is reached.
+The final runs were made with ``make model`` on eight threads, on a machine
+of 15 cores that was running the layout flow's global placement on eight
+more. Every invariant, assertion and liveness property holds, and every
+cover is reached. On four threads the pipeline model took 337 s for the
+same states, past the five minutes that a model may run; it is not cut
+down, since on eight threads it ends in 171 s (178 s in a second run beside
+the flow's global route, after the change of one assertion's guard for the
+variant ``pipeline_hunt_start_quad``, below).
 
 .. list-table::
    :header-rows: 1
@@ -271,11 +277,11 @@ assertion and liveness property holds, and every cover is reached.
    * - ``replay``
      - 4,146,412
      - 13,582,098
-     - 38 s
+     - 31 s
    * - ``pipeline``
      - 1,668,567
      - 9,914,437
-     - 337 s
+     - 171 s
 
 .. list-table:: Covers
    :header-rows: 1
@@ -424,8 +430,13 @@ that it fails with the same message. The marker rules of M1 fail only when the
 request is also repeated over a marker on its way, so their variants put back
 that repeat as well, and the pipeline ones run with the link layer answering
 at any time. A pipeline variant that lets a marker be dropped leaves out the
-assertion that a marker is checked within its hunt, so that it runs on to the
-failure named. Each becomes a testbench case, given here at the ports.
+assertion that no marker of an earlier hunt reaches the checker, so that it
+runs on to the failure named, and so does ``pipeline_hunt_start_quad``,
+whose shortest trace breaks that assertion first: the hunt starts in the
+retry timer's last cycle, the parser takes a marker from the quad of the
+hunt start, and the repeat that the timer raises in the same cycle drops it.
+The rule of M2 skips the timer's last cycle only while the parser hunts, so
+it is the hunt start's idle cycle that covers this case. Each becomes a testbench case, given here at the ports.
 ``RETRY_TIMEOUT`` is set to 16 and ``FRAME_TIMEOUT`` to 8 where the case needs
 a timer, and the case is repeated with the marked event moved over the cycles
 named, since the window is a few cycles wide.
@@ -611,7 +622,12 @@ Running
 ``make model-variants`` rebuilds and runs the counterexamples. Neither runs in
 CI. Both need the Debian package ``rumur``. The generated C is compiled with
 ``cc -std=gnu11 -O2 -mcx16`` and ``-lpthread``, and rumur is run with
-``--threads 4``, with ``--deadlock-detection off``, because the liveness
+``--threads 8``, with ``--deadlock-detection off``, because the liveness
 property and the drain check cover deadlock, and with ``--pack-state off``,
-which is faster at these sizes. The two runs together take about six
-minutes with compilation, and the variants about ten, most of it compiling.
+which is faster at these sizes. The two runs together took 251 s with
+compilation. The variants run on one thread: on several, the first property
+found to fail depends on the threads' timing, and on eight threads
+``pipeline_hunt_while_held`` once broke the repeat invariant before its
+group store overflowed. On one thread the search is breadth-first, and each
+variant fails with the message named in its row (1,442 s for all fourteen,
+beside the flow).

@@ -2,7 +2,7 @@
 
 MODEL_DIR := build/model
 MODEL_NAMES := replay pipeline
-MODEL_RUMUR := rumur --threads 4 --deadlock-detection off --pack-state off
+MODEL_RUMUR := rumur --threads 8 --deadlock-detection off --pack-state off
 MODEL_CC := cc -std=gnu11 -O2 -mcx16
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: model/murphi/%.m
@@ -31,10 +31,15 @@ model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 # at any time, where the drain check finds them
 free_answer = s/answer: 0..RETRY_TIMEOUT-1 do/answer: 0..0 do/
 
+# the variants search on one thread: with several, the first property found to fail depends on the
+# threads' timing (on eight threads pipeline_hunt_while_held once broke the repeat invariant before
+# the group store overflowed), and on one the search is breadth-first and gives the shortest trace
+MODEL_VARIANT_RUMUR := $(subst --threads 8,--threads 1,$(MODEL_RUMUR))
+
 model_variant = \
 	mkdir -p $(MODEL_DIR)/variants && \
 	sed '$(3)' model/murphi/$(2).m > $(MODEL_DIR)/variants/$(1).m && \
-	$(MODEL_RUMUR) --output $(MODEL_DIR)/variants/$(1).c $(MODEL_DIR)/variants/$(1).m > /dev/null && \
+	$(MODEL_VARIANT_RUMUR) --output $(MODEL_DIR)/variants/$(1).c $(MODEL_DIR)/variants/$(1).m > /dev/null && \
 	$(MODEL_CC) -o $(MODEL_DIR)/variants/$(1) $(MODEL_DIR)/variants/$(1).c -lpthread && \
 	{ ! $(MODEL_DIR)/variants/$(1) > $(MODEL_DIR)/variants/$(1).log; } && \
 	grep -q '$(4)' $(MODEL_DIR)/variants/$(1).log && \

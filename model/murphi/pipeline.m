@@ -465,9 +465,12 @@ begin
         undefine member;
         member.accepted := false;
         keep := false;
-        -- left out in the variants that drop such a marker, which fail later
+        -- left out in the variants that drop such a marker, which fail later,
+        -- and in the one that hunts in the quad of the hunt start, which
+        -- drops a marker taken there when the hunt starts in the timer's last
+        -- cycle before it puts two packets in one lane
         if x.in_error & p.kind = retry & p.hit & s.stale then
-          assert REPEAT_WITH_MARKER | !TIMER_LAST_IDLE
+          assert REPEAT_WITH_MARKER | !TIMER_LAST_IDLE | !HUNT_START_IDLE
             "marker of an earlier hunt reaches the checker";
         endif;
 

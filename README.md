@@ -126,7 +126,12 @@ pass on ECO 1.
 
 The changed rules went through the design review (rows E1 to E10 of
 [doc/design_review.rst](doc/design_review.rst)) and the protocol models
-([doc/models.rst](doc/models.rst), findings M1, M2, M6 and M8). The review
+([doc/models.rst](doc/models.rst), findings M1, M2, M6 and M8). `make model`
+passes on both models, the pipeline model in 171 s on 8 threads (337 s on 4,
+past the five minutes that a model may run, so the models now run on 8),
+and each of the 14 variants of `make model-variants` fails with its
+message, searched on one thread so that the first failure found does not
+depend on the threads' timing. The review
 found one fault beyond the five: a repeated request that crosses the marker
 answering the last one lets the block accept a replay in full, and the link
 layer's answer to the repeat then resends packets already acknowledged. The
@@ -184,9 +189,6 @@ Open items of ECO 1:
 - The bench's link layer does not use a token in the cycle in which it is
   on `lnk_token`, which the interface allows, so the throughput figures are
   for a link layer one cycle slower to reuse a token.
-- The pipeline model took 337 s at 4 threads (`make model`), past the five
-  minutes that a model may run; it has not yet been cut down or timed at
-  more threads.
 - The room of the staging FIFO (E8 to E10) and the register port's reset
   copies have no formal proof; they rest on the RTL's assertions in every
   bench run and on the design review's exhaustive search, which is not
