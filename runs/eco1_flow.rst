@@ -168,11 +168,94 @@ reach of 54 um; on CI's database that placed every cell and passed the
 placement and supply checks. A placement that succeeds the first time, as
 P12 and P13 did, is unchanged.
 
+ECO 1 to sign-off (F3: P15, C7, G7, R9, E14, E15, SO11)
+-------------------------------------------------------
+
+Run F3 is ``make signoff ROUTE_THREADS=12`` at commit 38cc29d on an empty
+build folder of a new machine (15 cores, 47 GB, no swap), with 8 threads in
+every other stage. Its placement met DPL-0036 on ``vs_q2_data[68]`` as CI
+did, and the retry at 54 um placed it.
+
+.. list-table:: SS setup and FF hold (ps), ``reports/*_summary.txt`` of F3
+   :header-rows: 1
+
+   * - Run
+     - stage
+     - setup WNS / TNS
+     - hold WNS
+     - wall time
+   * - P15
+     - detailed placement
+     - -64.1 / -2,333.5
+     - not judged
+     - 173 s
+   * - C7
+     - clock tree and its repair
+     - +2.9 / 0
+     - -16.3
+     - 1,466 s
+   * - G7
+     - input of the detailed route (estimate)
+     - -13.5 / -85.3
+     - +3.7
+     - 2,352 s
+   * - R9
+     - detailed route, extracted
+     - -5.3 / -5.3
+     - -0.1
+     - 6,016 s, 30.5 GB
+   * - E14
+     - first ECO round: estimate after repair, then extracted after its route
+     - +7.5, then -11.6 / -45.0
+     - +6.0, then +2.4
+     - 2,310 s, 30.9 GB
+   * - E15
+     - second ECO round: estimate after repair, then the final extraction
+     - +1.3, then -7.9 / -20.3
+     - +6.0, then +1.8
+     - 2,575 s, 30.5 GB
+
+G7's worst endpoint was new logic of ECO 1: the retry timer's register
+``retry_left[1]`` through ``timer_last`` and the quad take into the link
+receiver's head clock-gate enable (-13.5 ps on the estimate). R9 routed to
+0 violations in 8 passes (41,176 after the first). E14 changed 347 cells and
+routed 1,279 nets again; E15 gave one hold delay cell and changed 36 cells
+and 106 nets. Each ECO route lost 9 to 19 ps of setup against its
+estimate, as in release 1.0. Finish, GDS and picture took 412 s.
+
+Sign-off (SO11) ran beside the own steps, 5,531 s at ``-j 8``:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 2635 s
+           fail setup/func/SS: -0.007873 ns (at least 0), u_front.u_link_rx.g_column[0].showing_head$_SDFF_PN0_/QN
+           to u_front.g_slot[3].u_crc_slot.term_full[12]$_DFF_P_/D; 5 of 107458 endpoints miss, by 0.02031 ns in all
+   FAIL  rtl          5 of 6 items passed, 4535 s
+           fail registers: 19861 of 33643 registers' next states differ from the RTL: u_front.g_lane[0].u_crc_lane.tail, ...
+           note: 142 registers of the RTL have no partner: u_splitter.stage_entry[5], ...
+           note: 78 registers of the final netlist have no partner: g_quad[0].u_queue.bus_hit[0], ...
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL scilla_rqd_eco1 (not signed off): 27 passed; failed: rtl, slack, record; not applicable: antenna, rebuilt, levels, faults
+
+The 27 checks that passed include frozen (ports, pins, pin order and
+outline equal to release 1.0's floorplan), equiv, crossings with the new
+reset copies, gatesim, lvs, drc, routing, electrical, clocks, power
+(232.4 mW, an estimate) and goals (11 cycles tail to block, 3 for the
+tracking read, 100% accepted in the workload). Hold is +1.8 ps at FF. The
+worst setup path is the family that closed at +6.3 ps in release 1.0
+(SO9). The rtl check passed (7 of 7 items) on the placed database of the same
+run, in a run with ``--only`` and its own ``--out`` beside the flow, while
+equiv passed on the final netlist against the synthesised one; why it
+fails on the final netlist has not been traced. Record needs a run with
+``--record``.
+
+Of the own steps, every script and every test on its bad input passed but
+two: ``targets`` (placed utilisation 53.18% against 52% +/- 1) and
+``handoff`` (the FF model's early clock-to-output of 12 queue outputs 1.4
+to 4.1 ps below nominal flat timing, in the port-budget check).
+
 Not covered
 -----------
 
-G6 was not routed, so neither the detailed route, the post-route ECO nor
-the sign-off of ECO 1 has run. Release 1.0 entered the detailed route at
--12.3 ps and closed at +6.3 ps after its two post-route ECO rounds; whether
-ECO 1 closes the same way from -17.5 ps is not known. The stage times were
-measured beside the testbench builds and runs of the same period.
+SO11 is not a pass: the items above stand in ``signoff/pending``. No
+release run of ECO 1 has been made.

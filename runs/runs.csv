@@ -67,3 +67,10 @@ P13,2026-12-28,f5e08e4 (its ECO 1 patch with one line earlier),"detailed placeme
 C6,2026-12-28,f5e08e4 (its ECO 1 patch with one line earlier),"clock tree and its repair on P13; worst setup endpoint in the CRC slots as in release 1.0",-3.8,-7.7,-13.0 (FF),,,23875.5,139012,eco1_flow.rst,1242,2928
 G6,2026-12-28,f5e08e4 (its ECO 1 patch with one line earlier),"global route with both repair steps (the second inside an incremental route) on C6: the input of the detailed route; worst setup endpoints the quad queues' word clock-gate enables, as in release 1.0; not routed",-17.5,-231.6,+4.9 (FF; global-route estimate),0,,24116.7,141533,eco1_flow.rst,2302,5050
 P14,2026-12-28,71c375d (CI),"detailed placement of the committed ECO 1 patch in CI: DPL-0036 on one output register that global placement left inside a queue macro; flow/place.tcl then retries with 54 um of vertical reach (42c4334), which placed it",,,not judged,,,,,eco1_flow.rst,,
+P15,2026-12-28,38cc29d,"F3 (make signoff ROUTE_THREADS=12 on an empty build folder of a new machine): detailed placement of ECO 1 as committed; DPL-0036 on vs_q2_data[68] as in CI, placed by the retry at 54 um; worst path the link receiver's showing_head into the parser's frame_left",-64.1,-2333.5,not judged,0,,21430.4,115714,eco1_flow.rst,173,2711
+C7,2026-12-28,38cc29d,"F3: clock tree and its repair on P15",+2.9,0,-16.3 (FF),,,24035.2,140134,eco1_flow.rst,1466,2932
+G7,2026-12-28,38cc29d,"F3: global route with both repair steps, the input of the detailed route; worst endpoint the link receiver's head clock-gate enable from the retry timer (retry_left to timer_last to the quad take)",-13.5,-85.3,+3.7 (FF; global-route estimate),0,,24280.1,142599,eco1_flow.rst,2352,5016
+R9,2026-12-28,38cc29d,"F3: detailed route in steps on 12 threads, 0 violations after 8 passes; extracted -5.3 ps setup at SS and -0.1 ps hold at FF",-5.3 (extracted),-5.3 (extracted),-0.1 (FF; extracted),,0,24280.1,142599,eco1_flow.rst,6016,30533
+E14,2026-12-28,38cc29d,"F3: first post-route ECO round, 347 cells changed, 1,279 nets routed again in one session to 0 violations; extracted after its route -11.6 ps setup and +2.4 ps hold",-11.6 (extracted),-45.0 (extracted),+2.4 (FF; extracted),,0,,,eco1_flow.rst,2310,30940
+E15,2026-12-28,38cc29d,"F3: second post-route ECO round, 36 cells changed (one hold delay cell), 106 nets routed again to 0 violations; estimate +1.3 ps setup, final extraction -7.9 ps on 5 endpoints",-7.9 (extracted),-20.3 (extracted),+1.8 (FF; extracted),,0,24311.4,143030,eco1_flow.rst,2575,30477
+SO11,2026-12-28,38cc29d,"F3's sign-off step (signoff run signoff/scilla_rqd_eco1.toml -j 8) on its final database: SIGNOFF FAIL, 27 passed; failed slack (setup -7.9 ps at SS, showing_head into CRC slot 3's term_full), rtl (19,861 of 33,643 registers' next states differ, where a run on the placed database of the same run passed), record (no --record row yet); own steps: targets (placed utilisation 53.18%) and handoff (early clock-to-output of the FF model 1 to 4 ps under flat timing) fail, the rest pass",-7.9,-20.3,+1.8 (FF),0 (R9),0 (routing and DRC deck),24311.4,143030,eco1_flow.rst,5531,

@@ -43,8 +43,11 @@ state the changed rules. **ECO 1 is not signed off.** Its layout is a new
 run of the patched RTL through the same flow on release 1.0's floorplan
 (`make signoff`, configuration `signoff/scilla_rqd_eco1.toml` with a
 `[frozen]` table that holds the ports, pins, pin order and outline to
-release 1.0's floorplan), and that run has not yet been carried past
-global routing (section [ECO 1](#eco-1)).
+release 1.0's floorplan). Run F3 (`make signoff` at commit 38cc29d, empty
+build folder) built it to GDS with a clean detailed route and two ECO
+rounds, and its sign-off SO11 gave **SIGNOFF FAIL**: 27 checks passed, and
+slack (setup -7.9 ps at SS on 5 endpoints), rtl and record failed; of the
+own scripts, targets and handoff failed (section [ECO 1](#eco-1)).
 
 ## Release 1.0
 
@@ -140,7 +143,33 @@ interface now requires the link layer never to send again a packet that
 and the bench's link layer follows it. An integrator must check this rule of
 the link layer.
 
-The layout of ECO 1 has been run through global routing, with the patch
+![placement and power grid of ECO 1, run F3](doc/images/eco1_final.png)
+
+ECO 1's final database from run F3 (commit 38cc29d), drawn by
+`make eco1-doc-image`. F3's figures (record
+[runs/eco1_flow.rst](runs/eco1_flow.rst), runs P15, C7, G7, R9, E14, E15,
+SO11):
+
+| Figure | Limit | ECO 1, F3 | Release 1.0, REL1 |
+|---|---|---|---|
+| Setup WNS / TNS at SS, func (sign-off) | 0 | **-7.9 ps / -20.3 ps**, 5 endpoints, `showing_head` into CRC slot 3's `term_full[12]` | +6.3 ps / 0 |
+| Hold WNS at FF (sign-off) | 0 | +1.8 ps | +5.3 ps |
+| Detailed-route violations | 0 | 0 after R9 (8 passes), E14 and E15; sign-off's routing, drc and lvs pass | 0 |
+| Router peak memory | under 40 GB | 30.9 GB, 12 threads, no swap | 28.0 GB, 8 threads |
+| Cells, cell area | | 143,030, 24,311.4 um2 | 141,932, 24,194.1 um2 |
+| Utilisation after placement | 52% +/- 1 | **53.18%** | 52.91% |
+| Boundary against release 1.0's floorplan (`[frozen]`) | unchanged | ports, pins, pin order and outline unchanged | |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed; slack, rtl and record failed | SIGNOFF PASS |
+| Own scripts | pass | all pass but targets and handoff (the FF model's early clock-to-output 1.4 to 4.1 ps under flat timing on 12 outputs); each test on a bad input fails as it must | all pass |
+| Flow to GDS, sign-off | | about 15,900 s from the start of `make signoff` (route and ECO routes on 12 threads); 5,531 s at `-j 8` | 22,537 s; 6,677 s |
+
+The rtl check failed on F3's final netlist (19,861 of 33,643 registers'
+next states differ, with 142 RTL and 78 netlist registers without a
+partner) but passed on the placed database of the same run, and equiv
+proved the final netlist equal to the synthesised one; the cause has not
+been traced. CI (`.ci/run` in a clean clone of commit 9eb2021, empty HOME, 8 threads) passed in 1,146 s, within the 20-minute aim.
+
+The earlier runs of ECO 1's layout went through global routing, with the patch
 of commit f5e08e4 except one line that then selected the staging room's
 cases by indexing and now does so with nested conditionals, the same logic
 (record [runs/eco1_flow.rst](runs/eco1_flow.rst)):
@@ -172,14 +201,15 @@ alone, so none is set aside.
 
 Open items of ECO 1:
 
-- The layout of ECO 1 has not been carried past global routing, so it has
-  no detailed route, post-route ECO, sign-off, hand-off views or release
-  run. `make signoff` builds them from this commit. At REL1's stage times
-  (22,537 s to the GDS and 6,677 s of sign-off) that is about eight hours,
-  more than a working period allows after its start.
-- The sign-off command's checks of ECO 1 other than those that CI runs
-  (gate simulation, equivalence, crossings with the new reset copies,
-  timing, layout, power, `[frozen]`) have not run on it.
+- ECO 1 is not signed off. SO11's setup miss (-7.9 ps), its rtl failure
+  and the missing `--record` row stand in `signoff/pending`, with the own
+  scripts targets (53.18% placed utilisation) and handoff (port budgets of
+  the FF model). No further ECO round, release run or hand-off of ECO 1
+  has been made.
+- G7's worst endpoint was new logic: the retry timer's `timer_last`
+  through the quad take into the link receiver's head clock-gate enable;
+  the post-route rounds repaired it, and the final misses lie on the path
+  family of release 1.0's worst path.
 - The reset bench looks inside the design and runs in Icarus outside the
   sign-off bench, since a zero-delay simulation at the ports cannot show a
   torn access.
