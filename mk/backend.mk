@@ -72,13 +72,13 @@ $(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_4_route.odb $(BACKEND_COMMON) flow/rep
 # meets a pin without an access point names it in <stage>_pins.txt and ends with exit code 3, and
 # the next strips that pin's net too.
 # eco_round: routed stage to start from, stage to write, report name, tree drivers may move (1 or 0),
-# margin in ps to which setup is repaired (flow/eco.tcl)
+# margin in ps to which setup is repaired (flow/eco.tcl), and optionally the round's script (flow/eco.tcl by default)
 ECO_ROUTE_ATTEMPTS ?= 5
 ECO_SETUP_MARGIN ?= 6
 ECO2_SETUP_MARGIN ?= 0
 define eco_round
 	$(call run,extract_$(3),$(1)_extract.log,EXTRACT_DB=$(FLOW_DIR)/$(1).odb EXTRACT_SPEF=$(FLOW_DIR)/$(1).spef $(ROUTER) flow/extract.tcl)
-	$(call run,$(3),$(2).log,ECO_FROM=$(1) ECO_TO=$(2) ECO_NAME=$(3) ECO_CLOCK_MOVES=$(4) ECO_SETUP_MARGIN=$(5) $(ROUTER) flow/eco.tcl)
+	$(call run,$(3),$(2).log,ECO_FROM=$(1) ECO_TO=$(2) ECO_NAME=$(3) ECO_CLOCK_MOVES=$(4) ECO_SETUP_MARGIN=$(5) $(ROUTER) $(or $(6),flow/eco.tcl))
 	@grep '^eco:' $(LOGS)/$(2).log
 	@rm -f $(FLOW_DIR)/$(2)_pins.txt
 	@if grep -q '^eco: 0 abutting cells, 0 nets routed again' $(LOGS)/$(2).log; then \
@@ -111,6 +111,19 @@ $(FLOW_DIR)/stamps/eco2.sha: $(FLOW_DIR)/5_5_eco.odb $(BACKEND_COMMON) flow/repa
 $(FLOW_DIR)/5_6_eco2.odb: $(FLOW_DIR)/stamps/eco2.sha
 	$(call eco_round,5_5_eco,5_6_eco2,eco2,0,$(ECO2_SETUP_MARGIN))
 
+# a third round on the routed result of the second, with no tree driver moved, that repairs setup to
+# ECO3_SETUP_MARGIN on the estimate of the nets that it changes, since the routes of a round's changed
+# nets read up to 9.2 ps slower than their estimate (run F3: +1.3 ps on the second round's estimate,
+# -7.9 ps extracted). Its repair inserts no buffer, and first moves high-fanout buffers on the failing paths to their loads (flow/eco3.tcl).
+# Only a flow that sets FINISH_FROM = 5_7_eco3 runs it (ECO 1, mk/eco1.mk)
+ECO3_SETUP_MARGIN ?= 12
+$(FLOW_DIR)/stamps/eco3.sha: $(FLOW_DIR)/5_6_eco2.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
+		flow/eco3.tcl flow/eco_route.tcl flow/route_steps.tcl flow/stale_access.tcl FORCE
+	$(call checksum,ROUTE_THREADS=$(ROUTE_THREADS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_SETUP_MARGIN=$(ECO3_SETUP_MARGIN))
+
+$(FLOW_DIR)/5_7_eco3.odb: $(FLOW_DIR)/stamps/eco3.sha
+	$(call eco_round,5_6_eco2,5_7_eco3,eco3,0,$(ECO3_SETUP_MARGIN),flow/eco3.tcl)
+
 # fill, hand-off views and final timing, from the ECO's database
 FINISH_FROM ?= 5_6_eco2
 $(FLOW_DIR)/stamps/finish.sha: $(FLOW_DIR)/$(FINISH_FROM).odb $(BACKEND_COMMON) flow/finish.tcl flow/net_names.tcl FORCE
@@ -142,12 +155,13 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/klayout.lyt $(GDS_C
 clock-report: $(CLOCK_ODB)
 	python3 scripts/clock_report.py $(CLOCK_ODB)
 
-.PHONY: cts grt route eco eco2 final gds all-flow
+.PHONY: cts grt route eco eco2 eco3 final gds all-flow
 cts: $(FLOW_DIR)/5_2_cts.odb
 grt: $(FLOW_DIR)/5_3_2_grt.odb
 route: $(FLOW_DIR)/5_4_route.odb
 eco: $(FLOW_DIR)/5_5_eco.odb
 eco2: $(FLOW_DIR)/5_6_eco2.odb
+eco3: $(FLOW_DIR)/5_7_eco3.odb
 final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 all-flow: gds
