@@ -112,10 +112,9 @@ $(FLOW_DIR)/5_6_eco2.odb: $(FLOW_DIR)/stamps/eco2.sha
 	$(call eco_round,5_5_eco,5_6_eco2,eco2,0,$(ECO2_SETUP_MARGIN))
 
 # a third round on the routed result of the second, with no tree driver moved, that repairs setup to
-# ECO3_SETUP_MARGIN on the estimate of the nets that it changes, since the routes of a round's changed
-# nets read up to 9.2 ps slower than their estimate (run F3: +1.3 ps on the second round's estimate,
-# -7.9 ps extracted). Its repair inserts no buffer, and first moves high-fanout buffers on the failing paths to their loads (flow/eco3.tcl).
-# Only a flow that sets FINISH_FROM = 5_7_eco3 runs it (ECO 1, mk/eco1.mk)
+# ECO3_SETUP_MARGIN on the estimate, since the routes of a round's changed nets read up to 9 ps slower
+# than their estimate. Its repair inserts no buffer (flow/eco3.tcl). The finish stage takes it only
+# when FINISH_FROM = 5_7_eco3 (make eco1-gds FINISH_FROM=5_7_eco3)
 ECO3_SETUP_MARGIN ?= 12
 $(FLOW_DIR)/stamps/eco3.sha: $(FLOW_DIR)/5_6_eco2.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
 		flow/eco3.tcl flow/eco_route.tcl flow/route_steps.tcl flow/stale_access.tcl FORCE

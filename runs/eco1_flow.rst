@@ -251,11 +251,148 @@ fails on the final netlist has not been traced. Record needs a run with
 
 Of the own steps, every script and every test on its bad input passed but
 two: ``targets`` (placed utilisation 53.18% against 52% +/- 1) and
-``handoff`` (the FF model's early clock-to-output of 12 queue outputs 1.4
-to 4.1 ps below nominal flat timing, in the port-budget check).
+``handoff`` (in the port-budget check, the models' early clock-to-output
+of 42 queue outputs below nominal flat timing, by up to 15.3 ps at SS, 8.5
+at TT and 4.6 at FF).
+
+The rtl check alone (V1)
+------------------------
+
+Run V1 ran ``signoff run CONFIG --only rtl -j 2`` with its own ``--out``,
+each CONFIG a copy of ``signoff/scilla_rqd_eco1.toml`` whose ``odb`` named
+one database of F3, four at a time beside the flow:
+
+.. list-table:: rtl alone on F3's databases
+   :header-rows: 1
+
+   * - database
+     - result
+     - time
+   * - ``5_2_cts``, ``5_3_2_grt``
+     - error: Yosys stops on the written netlist, where a cell and a net
+       are both named ``clock_copy_1`` (the finish stage's net renaming
+       removes such clashes)
+     - 27 s
+   * - ``5_4_route``, ``5_5_eco``, ``5_6_eco2``
+     - pass, 7 of 7 items; 33,334 of 33,590 registers proved, 256 compare
+       points (the CRC slots' ``term_full`` and ``crc_ok``) on 64 random
+       runs of 20,000 cycles with no difference
+     - 1,217 s, 1,265 s, 1,293 s
+   * - F3's ``6_final`` (a copy of the database that SO11 judged)
+     - pass, 7 of 7 items, the same counts
+     - 1,303 s
+
+So the failure of SO11 does not come from the layout: the same check on
+the same database passes. In SO11 the check compared 33,643 registers and
+found 142 RTL and 78 netlist registers without a partner, where every run
+of V1 compared 33,590 and paired all. ``build/eco1/src``, the patched copy
+that the check reads, was made again at 13:05 during SO11 (its RTL read
+ran at 12:31 and 13:24), when an own step's ``make`` found a copied file,
+the protocol model then being edited, changed. The copy's RTL had the same
+content before and after. Whether that rebuild, or the load of the
+sign-off run beside the own steps, caused SO11's result was not shown.
+No file that ``build/eco1/src`` copies was edited during SO12.
+
+A third post-route ECO round (E16 to E19)
+-----------------------------------------
+
+F3's final misses (-7.9 ps) lie on the link receiver's ``showing_head`` of
+column 0 into CRC slot 3's ``term_full``: the register's 84 loads are
+reached through ``place30923``, ``place30904`` and ``place30903``, and
+``place30903`` (52 loads between x = 318 and 356 um) stands at x = 311 um,
+so 139 ps of the worst path lie between it and one AND gate's input. Each
+ECO round's routes read about 9 ps slower than its estimate on these nets.
+A third round, ``make eco3`` (``flow/eco3.tcl`` on E15's route, repair to
+12 ps of setup margin), ran in these forms, each on 12 threads:
+
+.. list-table:: third ECO round on F3's E15 (ps)
+   :header-rows: 1
+
+   * - Run
+     - form
+     - estimate after repair
+     - extracted after its route and the finish stage
+     - time
+   * - E16
+     - every repair move
+     - stopped with RSZ-0074 in a buffering move (a tree from the global
+       routes of ``pkt_header[225]``'s net reached 1 of its 2 pins), after
+       pin swaps and sizing had reached +5.7
+     - none
+     - 8 minutes
+   * - E17
+     - no buffering move (``flow/eco3.tcl`` as committed)
+     - setup +5.7, hold +6.0; 24 cells changed, 66 nets routed again to 0
+       violations
+     - setup -3.5 / TNS -4.6 on 2 endpoints, hold +2.0 at FF; cell area
+       24,310.5 um2
+     - 2,321 s, 30.9 GB; finish 359 s
+   * - E18
+     - as E17, and each buffer with 8 or more loads on a path under the
+       margin moved to the centre of its loads
+     - 15 buffers moved, repair_design's long-wire repeaters among them (up
+       to 82 um); stopped before its route
+     - none
+     - 
+   * - E19
+     - as E18 with 16 loads or more (commit 57e40f5)
+     - 7 buffers moved 11 to 39 um; setup +12.2, hold +6.0; 30 cells
+       changed, 89 nets routed again to 0 violations
+     - setup -43.1 / TNS -984.4, hold +2.0
+     - 2,007 s, 30.7 GB
+
+E17's worst path is F3's, 4.4 ps faster from one size step of
+``place30903`` (BUFx10 to BUFx12f); the estimate had read +5.7 ps, so its
+route lost 9.2 ps as E15's did. E19's moves timed the moved buffers' nets
+on their old extraction (the worst slack read -7.9 ps right after the
+moves), and the moved buffers lengthened other paths: E19's worst path runs
+from the same register through ``place29839`` and ``place29838`` (both
+moved) and ``place25392`` (moved) into column 0's entry 3 clock-gate enable.
+The moves are out of ``flow/eco3.tcl`` again. Since neither form met
+timing, ECO 1's finish stage still takes E15's database, and ``make
+eco1-gds FINISH_FROM=5_7_eco3`` builds E17's. The worst path of each is in
+``reports/e17_e19_worst_paths.txt``.
+
+Sign-off of F3's database again (SO12)
+--------------------------------------
+
+SO12 is ``make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record`` on F3's build folder, with the finish stage taking
+E15's database as before (the final database equals F3's: the same setup,
+hold, power and cell figures). The sign-off ran beside the own steps,
+4,431 s at ``-j 10``, while no file that ``build/eco1/src`` copies was
+edited:
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed, 1919 s
+           fail setup/func/SS: -0.007873 ns (at least 0), ...showing_head$_SDFF_PN0_/QN
+           to u_front.g_slot[3].u_crc_slot.term_full[12]$_DFF_P_/D; 5 of 107458 endpoints miss, by 0.02031 ns in all
+   OPEN  rtl          5 of 6 items passed, 3243 s
+           fail registers: 19860 of 33643 registers' next states differ from the RTL: u_front.g_lane[0].u_crc_lane.tail, ...
+           note: 142 registers of the RTL have no partner: u_splitter.stage_entry[5], ...
+           note: 78 registers of the final netlist have no partner: g_quad[0].u_queue.bus_hit[0], ...
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/run: nothing fails under the pending row scilla_rqd_eco1:record:run: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL scilla_rqd_eco1 (not signed off): 27 passed; failed: record; open: rtl, slack; not applicable: antenna, rebuilt, levels, faults
+
+The rtl check failed in the whole run as in SO11 (19,860 registers; the
+same registers without a partner), on the database on which it passed
+alone in V1. So its result depends on how it runs, not on the layout or
+on a rebuild of the sources; which part of a whole run changes it was not
+found. The record check failed only on its pending row, which SO12's
+figures in ``runs/signoff.csv`` make stale; the row is removed. The other
+27 checks passed with SO11's figures (setup -7.9 ps, hold +1.8 ps at FF,
+232.4 mW). Of the own steps, ``targets`` (placed utilisation 53.18%) and
+``handoff`` (early clock-to-output of the models below nominal flat
+timing on queue outputs, up to 15.3 ps at SS, 8.5 at TT and 4.6 at FF)
+failed as in SO11, and every other step and test passed.
+SO12's worst setup path is in ``reports/so12_worst_path.txt``.
 
 Not covered
 -----------
 
-SO11 is not a pass: the items above stand in ``signoff/pending``. No
-release run of ECO 1 has been made.
+Neither SO11 nor SO12 is a pass: setup, rtl, targets and handoff stand in
+``signoff/pending``. E17's database (-3.5 ps) has not been signed off, and
+no release run of ECO 1 has been made.

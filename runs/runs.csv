@@ -74,3 +74,9 @@ R9,2026-12-28,38cc29d,"F3: detailed route in steps on 12 threads, 0 violations a
 E14,2026-12-28,38cc29d,"F3: first post-route ECO round, 347 cells changed, 1,279 nets routed again in one session to 0 violations; extracted after its route -11.6 ps setup and +2.4 ps hold",-11.6 (extracted),-45.0 (extracted),+2.4 (FF; extracted),,0,,,eco1_flow.rst,2310,30940
 E15,2026-12-28,38cc29d,"F3: second post-route ECO round, 36 cells changed (one hold delay cell), 106 nets routed again to 0 violations; estimate +1.3 ps setup, final extraction -7.9 ps on 5 endpoints",-7.9 (extracted),-20.3 (extracted),+1.8 (FF; extracted),,0,24311.4,143030,eco1_flow.rst,2575,30477
 SO11,2026-12-28,38cc29d,"F3's sign-off step (signoff run signoff/scilla_rqd_eco1.toml -j 8) on its final database: SIGNOFF FAIL, 27 passed; failed slack (setup -7.9 ps at SS, showing_head into CRC slot 3's term_full), rtl (19,861 of 33,643 registers' next states differ, where a run on the placed database of the same run passed), record (no --record row yet); own steps: targets (placed utilisation 53.18%) and handoff (early clock-to-output of the FF model 1 to 4 ps under flat timing) fail, the rest pass",-7.9,-20.3,+1.8 (FF),0 (R9),0 (routing and DRC deck),24311.4,143030,eco1_flow.rst,5531,
+V1,2026-12-28,02bc38c,"the rtl check alone (signoff run --only rtl -j 2, own --out) on F3's databases: 5_4_route, 5_5_eco, 5_6_eco2 and the 6_final that SO11 judged pass, 7 of 7 items, 1,217 to 1,303 s each; 5_2_cts and 5_3_2_grt stop in Yosys on a cell and a net both named clock_copy_1",,,,,,,,eco1_flow.rst,1303,
+E16,2026-12-28,02bc38c and flow/eco3.tcl,"F4: a third post-route ECO round on E15's route with every repair move, to 12 ps of setup margin: stopped with RSZ-0074 in a buffering move after pin swaps and sizing had reached +5.7 ps on the estimate",,,,,,,,eco1_flow.rst,,
+E17,2026-12-28,flow/eco3.tcl of the commit after 57e40f5,"F4: the third round without buffering moves, 24 cells changed, 66 nets routed again to 0 violations; estimate +5.7 ps setup, extracted after its route and the finish stage -3.5 ps on 2 endpoints (not signed off)",-3.5 (extracted),-4.6 (extracted),+2.0 (FF; extracted),,0,24310.5,142994,eco1_flow.rst,2321,30908
+E18,2026-12-28,57e40f5 with 8 loads,"F4: the third round with buffers of 8 or more loads on failing paths moved to their loads' centre: 15 moved, long-wire repeaters among them; stopped before its route",,,,,,,,eco1_flow.rst,,
+E19,2026-12-28,57e40f5,"F4: the third round with buffers of 16 or more loads moved (7, 11 to 39 um), 30 cells changed, 89 nets routed again to 0 violations; estimate +12.2 ps setup on the moved nets' old extraction, extracted -43.1 ps: the moved buffers lengthened other paths; the moves were taken out",-43.1 (extracted),-984.4 (extracted),+2.0 (FF; extracted),,0,24310.4,142994,eco1_flow.rst,2007,30693
+SO12,2026-12-28,02bc38c's flow (57e40f5 checked out with the third round unused),"make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record on F3's build folder, the finish stage again on E15's database: SIGNOFF FAIL, 27 passed; open slack (-7.9 ps, as SO11) and rtl (19,860 of 33,643 registers, as SO11, where the check alone passed in V1); record failed on its stale pending row after the run wrote runs/signoff.csv; own steps: targets and handoff fail as in SO11, the rest pass",-7.9,-20.3,+1.8 (FF),0 (R9),0 (routing and DRC deck),24311.4,143030,eco1_flow.rst,4431,

@@ -45,9 +45,14 @@ run of the patched RTL through the same flow on release 1.0's floorplan
 `[frozen]` table that holds the ports, pins, pin order and outline to
 release 1.0's floorplan). Run F3 (`make signoff` at commit 38cc29d, empty
 build folder) built it to GDS with a clean detailed route and two ECO
-rounds, and its sign-off SO11 gave **SIGNOFF FAIL**: 27 checks passed, and
-slack (setup -7.9 ps at SS on 5 endpoints), rtl and record failed; of the
-own scripts, targets and handoff failed (section [ECO 1](#eco-1)).
+rounds. Its sign-off SO11 and a second sign-off of the same database,
+SO12 (`make signoff SIGNOFF_FLAGS=--record` with 02bc38c's flow, the
+third ECO round added since taking no part, which
+wrote `runs/signoff.csv`), gave **SIGNOFF FAIL**: 27 checks passed in
+each; slack (setup -7.9 ps at SS on 5 endpoints) and rtl are open in
+`signoff/pending`, and record failed in SO12 only on its pending row,
+which SO12's figures made stale and which is now removed. Of the own
+scripts, targets and handoff failed (section [ECO 1](#eco-1)).
 
 ## Release 1.0
 
@@ -148,7 +153,7 @@ the link layer.
 ECO 1's final database from run F3 (commit 38cc29d), drawn by
 `make eco1-doc-image`. F3's figures (record
 [runs/eco1_flow.rst](runs/eco1_flow.rst), runs P15, C7, G7, R9, E14, E15,
-SO11):
+SO11, SO12):
 
 | Figure | Limit | ECO 1, F3 | Release 1.0, REL1 |
 |---|---|---|---|
@@ -159,15 +164,31 @@ SO11):
 | Cells, cell area | | 143,030, 24,311.4 um2 | 141,932, 24,194.1 um2 |
 | Utilisation after placement | 52% +/- 1 | **53.18%** | 52.91% |
 | Boundary against release 1.0's floorplan (`[frozen]`) | unchanged | ports, pins, pin order and outline unchanged | |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 27 passed; slack, rtl and record failed | SIGNOFF PASS |
-| Own scripts | pass | all pass but targets and handoff (the FF model's early clock-to-output 1.4 to 4.1 ps under flat timing on 12 outputs); each test on a bad input fails as it must | all pass |
-| Flow to GDS, sign-off | | about 15,900 s from the start of `make signoff` (route and ECO routes on 12 threads); 5,531 s at `-j 8` | 22,537 s; 6,677 s |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, SO11 and SO12: 27 passed; slack and rtl open; record failed (SO11: no row; SO12: its stale pending row) | SIGNOFF PASS |
+| Own scripts | pass | all pass but targets and handoff (the models' early clock-to-output below nominal flat timing on 42 queue outputs, by up to 15.3 ps at SS, 8.5 at TT, 4.6 at FF); each test on a bad input fails as it must (SO11, SO12) | all pass |
+| Flow to GDS, sign-off | | about 15,900 s from the start of `make signoff` (route and ECO routes on 12 threads); 5,531 s at `-j 8` (SO11), 4,431 s at `-j 10` (SO12) | 22,537 s; 6,677 s |
 
-The rtl check failed on F3's final netlist (19,861 of 33,643 registers'
-next states differ, with 142 RTL and 78 netlist registers without a
-partner) but passed on the placed database of the same run, and equiv
-proved the final netlist equal to the synthesised one; the cause has not
-been traced. CI (`.ci/run` in a clean clone of commit 9eb2021, empty HOME, 8 threads) passed in 1,146 s, within the 20-minute aim.
+The rtl check fails in the whole sign-off runs (SO11 and SO12: 19,860 of
+33,643 registers' next states differ, with 142 RTL and 78 netlist
+registers without a partner), but passed, 7 of 7 items, when it ran alone
+(`signoff run --only rtl`, run V1) on the same final database and on F3's
+routed and ECO databases; equiv proved the final netlist equal to the
+synthesised one in both whole runs, and gatesim passed on it. What in a
+whole run changes the rtl result has not been found, so the item stays
+open.
+
+CI (`.ci/run` in a clean clone with this commit's flow, empty HOME, 8
+threads) passed in 1,110 s, within the 20-minute aim.
+
+A third post-route ECO round, `make eco1-gds FINISH_FROM=5_7_eco3`
+(`flow/eco3.tcl`: the repair to 12 ps of margin without buffering moves, on
+E15's route), took the worst setup slack from -7.9 to -3.5 ps on its
+extraction (run E17, 2 endpoints, TNS -4.6 ps, hold +2.0 ps at FF); its
+estimate had read +5.7 ps. A form that also moved high-fanout buffers on
+the failing paths to their loads read -43.1 ps (run E19). Neither meets
+timing, so the finish stage of ECO 1 still takes E15's database, and E17's
+result has not been signed off (record
+[runs/eco1_flow.rst](runs/eco1_flow.rst)).
 
 The earlier runs of ECO 1's layout went through global routing, with the patch
 of commit f5e08e4 except one line that then selected the staging room's
@@ -201,11 +222,12 @@ alone, so none is set aside.
 
 Open items of ECO 1:
 
-- ECO 1 is not signed off. SO11's setup miss (-7.9 ps), its rtl failure
-  and the missing `--record` row stand in `signoff/pending`, with the own
-  scripts targets (53.18% placed utilisation) and handoff (port budgets of
-  the FF model). No further ECO round, release run or hand-off of ECO 1
-  has been made.
+- ECO 1 is not signed off. The setup miss (-7.9 ps) and the rtl failure
+  of SO11 and SO12 stand in `signoff/pending`, with the own scripts
+  targets (53.18% placed utilisation) and handoff (port budgets of the
+  models' early clock-to-output). E17's third ECO round (-3.5 ps on its
+  extraction) has not been signed off, and no release run or hand-off of
+  ECO 1 has been made.
 - G7's worst endpoint was new logic: the retry timer's `timer_last`
   through the quad take into the link receiver's head clock-gate enable;
   the post-route rounds repaired it, and the final misses lie on the path
@@ -234,28 +256,24 @@ and none has yet been through a release run.
 | The second repair at global route runs inside an incremental route and repairs hold as well as setup, with 5 ps margins | on REL1's padded database, +3.9 ps setup at SS and +4.8 ps hold at FF on the final global-route estimate, where 1.0 entered the detailed route at -12.3 and -16.4 ps; 893 hold buffers more (22,844 in all) | G5 (10ed545); not routed |
 | The ECO route runs the router's pin access once (`detailed_route -no_pin_access` after the session's `pin_access`) | byte-equal routes and access points on small ASAP7 ECOs (up to 7,887 cells), one pin access a session; not yet run on this design, where each pin access took about 14 minutes | small designs outside the repository |
 | An ECO round that changes no cell keeps its routed database | not yet exercised | |
-| `make signoff` runs the sign-off command beside the own steps and logs each step's verdict and time | not yet run on a final database | |
+| `make signoff` runs the sign-off command beside the own steps and logs each step's verdict and time | ran on ECO 1's final database in F3 (SO11, 5,531 s at `-j 8`) and in SO12 (4,431 s at `-j 10`); the rtl check's failure in SO11 did not repeat when the check ran alone on the same database (V1) | SO11, SO12, V1 |
 | Each output of the hand-off models carries an earliest clock-to-output beside the latest; the budget check holds it to flat timing and a read-back in sta requires hold to take it | all 1,627 outputs at SS, TT and FF within 0.01 ps, and each check fails on its bad input, on a clock-tree stand-in database | stand-in, not a final database |
 | `+test=errors` checks how each retry hunt ends, and the model drops markers parsed before a hunt; its 48 cases run from one table, so the bench builds about as fast as before (11:13 against 11:27 for `make bench` on a loaded machine; 25:53 with one task per case) | 12 of 12 runs pass; the mutants check still kills 29 of 30 (mutant 30, below) and all 20 of the control draw | CI of b912dd4 |
 | `make correlation` compares the global-route estimate with the extraction of the detailed route | on 1.0's database, setup at SS lost 34.3 ps on the mean over the 20 worst extracted endpoints, mostly as cell delay (+21.0 ps) and wire delay (+16.3 ps) behind the quad queues' word clock-gate enables; hold at FF moved by +2.5 ps; the layer values that would fit the extraction are listed but not applied | X1 (R8, the route after its first pass at 12 threads) |
-| CI runs ECO 1: the sign-off front checks and the bench of the patched copy, its flow through detailed placement, the floorplan and scan check on that placement and on settings that route on M8, which it must reject, and the early sign-off on that placement | passed in 1,435 s (23.9 minutes) in a clean clone with an empty HOME, 8 threads, nothing else running; the mutant check alone took 1,432 s of it, so CI misses its aim of about 20 minutes (open item below). The placement retried its legalisation once (DPL-0036, as in P14), the floorplan and scan check passed and rejected the M8 settings, and the early sign-off passed placement (taps), exceptions, constrained and sdc | 42c4334 |
+| CI runs ECO 1: the sign-off front checks and the bench of the patched copy, its flow through detailed placement, the floorplan and scan check on that placement and on settings that route on M8, which it must reject, and the early sign-off on that placement | passed in 1,435 s (23.9 minutes) in a clean clone with an empty HOME, 8 threads, nothing else running; the mutant check alone took 1,432 s of it, which missed the aim of about 20 minutes; CI took 1,146 s at 9eb2021 and 1,110 s with this commit's flow, within it. The placement retried its legalisation once (DPL-0036, as in P14), the floorplan and scan check passed and rejected the M8 settings, and the early sign-off passed placement (taps), exceptions, constrained and sdc | 42c4334 |
 
 Open items:
 
-- No whole run of `make signoff` has been made since REL1, which took
-  32,851 s and was resumed across a stop. The changes above remove one pin
-  access from each ECO route session, run the own steps beside the
-  sign-off, and are meant to leave the post-route ECO a few dozen cells,
-  but a whole run has not measured them.
-- The thread count of the detailed route is not yet chosen on a quiet
-  machine. Its first pass took 3,695 s at 8 threads (R7, 25.2 GB) and
-  2,994 s at 12 threads (R8, 27.3 GB), both beside other work and with CI
-  beside R8, against 2,145 s for R6's first pass at 8 threads alone. The
-  route stays pinned at 8 threads until both counts are timed alone.
-- CI misses its aim of about 20 minutes: 1,435 s with every check that it
-  must run (42c4334), of which the sign-off command's mutant check takes
-  1,432 s beside the flow through detailed placement and the early
-  sign-off.
+- The one whole run of `make signoff` since REL1 is ECO 1's F3 (about
+  15,900 s from an empty build folder to the GDS with the routes on 12
+  threads, then 5,531 s of sign-off beside the own steps). Release 1.0's
+  sources have not been run through the changed flow to the end.
+- The detailed route's thread count: `ROUTE_THREADS` is 8 by default, and
+  ECO 1's figures come from 12 (R9: 6,016 s, 30.5 GB).
+  The two counts have not been timed on one database on a quiet machine.
+  The route's stamps hold the count, so every later target on the same
+  build folder needs the same `ROUTE_THREADS`, or the detailed route is
+  made again.
 - The margins of the repair at global route are a first setting and have
   not been derived from the comparison with the extraction, whose setup
   loss on the clock-gate enables (up to 45.9 ps on one endpoint) is larger
@@ -307,7 +325,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports |
 | `make ci-place` | the flow through global placement with its own checks |
 | `make check-floorplan`, `make check-floorplan-test` | holds a placed database to the floorplan and scan targets; the test variant must reject settings that route on M8 |
-| `make gds` | clock tree, routing, both ECO rounds, fill and GDS (`FINISH_FROM=5_5_eco` leaves the second ECO round out, `FINISH_FROM=5_4_route` the whole ECO) |
+| `make gds` | clock tree, routing, both ECO rounds, fill and GDS (`FINISH_FROM=5_5_eco` leaves the second ECO round out, `FINISH_FROM=5_4_route` the whole ECO, and `FINISH_FROM=5_7_eco3` adds a third round, `make eco3`) |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, func and shift SDCs, a Liberty model for SS, TT and FF (each in its own session, with a late and an early clock-to-output at every output), netlist, SPEF, scan description, clock report by sink class and pin map, with the port-budget check, the models' read-back in sta and the LEF and GDS pin check |
 | `make handoff-budgets-test`, `make handoff-pins-test`, `make handoff-scan-test` | the hand-off checks on bad inputs, which they must reject (`handoff-budgets-test` runs `handoff-budgets-early-test` and `handoff-models-test` too) |
 | `make correlation` | the global-route estimate against the extraction of the detailed route: the worst setup endpoints at SS and hold endpoints at FF on both, the difference by cause, and per-layer values fitted to the extraction (`CORRELATION_GRT`, `CORRELATION_ROUTE` and `CORRELATION_DIR` name other databases and a folder) |
