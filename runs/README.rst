@@ -36,8 +36,8 @@ copy of release 1.0's RTL, through the flow to the input of the detailed
 route, with P12 as release 1.0's placement on the same machine; P14 is
 CI's placement of the committed patch, which stopped in legalisation.
 Run F3 (P15, C7, G7, R9, E14, E15 and its sign-off SO11, ``eco1_flow.rst``)
-took ECO 1 from an empty build folder to GDS and sign-off. Run V1 ran the
-rtl check alone on F3's databases, runs E16 to E19 tried a third
+took ECO 1 from an empty build folder to GDS and sign-off. Runs V1 and V2 ran
+the rtl check alone and the logic group alone on F3's databases, runs E16 to E19 tried a third
 post-route ECO round on F3's E15, and SO12 signed F3's final database off
 again with ``--record``, which wrote the rows of ``scilla_rqd_eco1`` in
 ``signoff.csv``.

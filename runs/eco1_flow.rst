@@ -380,8 +380,12 @@ edited:
 The rtl check failed in the whole run as in SO11 (19,860 registers; the
 same registers without a partner), on the database on which it passed
 alone in V1. So its result depends on how it runs, not on the layout or
-on a rebuild of the sources; which part of a whole run changes it was not
-found. The record check failed only on its pending row, which SO12's
+on a rebuild of the sources. Run V2 then ran the whole logic group
+(``signoff run signoff/scilla_rqd_eco1.toml --only logic -j 10``, own
+``--out``) on that database: size, structure, equiv, crossings and frozen
+passed, and rtl proved its registers as in V1 (256 compare points on
+random cycles, no difference) and failed only on its pending row. Which
+part of a whole run changes the result was not found. The record check failed only on its pending row, which SO12's
 figures in ``runs/signoff.csv`` make stale; the row is removed. The other
 27 checks passed with SO11's figures (setup -7.9 ps, hold +1.8 ps at FF,
 232.4 mW). Of the own steps, ``targets`` (placed utilisation 53.18%) and

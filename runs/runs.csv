@@ -80,3 +80,4 @@ E17,2026-12-28,flow/eco3.tcl of the commit after 57e40f5,"F4: the third round wi
 E18,2026-12-28,57e40f5 with 8 loads,"F4: the third round with buffers of 8 or more loads on failing paths moved to their loads' centre: 15 moved, long-wire repeaters among them; stopped before its route",,,,,,,,eco1_flow.rst,,
 E19,2026-12-28,57e40f5,"F4: the third round with buffers of 16 or more loads moved (7, 11 to 39 um), 30 cells changed, 89 nets routed again to 0 violations; estimate +12.2 ps setup on the moved nets' old extraction, extracted -43.1 ps: the moved buffers lengthened other paths; the moves were taken out",-43.1 (extracted),-984.4 (extracted),+2.0 (FF; extracted),,0,24310.4,142994,eco1_flow.rst,2007,30693
 SO12,2026-12-28,02bc38c's flow (57e40f5 checked out with the third round unused),"make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record on F3's build folder, the finish stage again on E15's database: SIGNOFF FAIL, 27 passed; open slack (-7.9 ps, as SO11) and rtl (19,860 of 33,643 registers, as SO11, where the check alone passed in V1); record failed on its stale pending row after the run wrote runs/signoff.csv; own steps: targets and handoff fail as in SO11, the rest pass",-7.9,-20.3,+1.8 (FF),0 (R9),0 (routing and DRC deck),24311.4,143030,eco1_flow.rst,4431,
+V2,2026-12-28,d1dece4,"the whole logic group alone (signoff run --only logic -j 10, own --out) on F3's final database: size, structure, equiv, crossings and frozen pass; rtl proves its registers (256 points on random cycles, no difference) and fails only on its pending row",,,,,,,,eco1_flow.rst,1189,

@@ -172,7 +172,8 @@ The rtl check fails in the whole sign-off runs (SO11 and SO12: 19,860 of
 33,643 registers' next states differ, with 142 RTL and 78 netlist
 registers without a partner), but passed, 7 of 7 items, when it ran alone
 (`signoff run --only rtl`, run V1) on the same final database and on F3's
-routed and ECO databases; equiv proved the final netlist equal to the
+routed and ECO databases, and again with the whole logic group
+(`--only logic`, run V2); equiv proved the final netlist equal to the
 synthesised one in both whole runs, and gatesim passed on it. What in a
 whole run changes the rtl result has not been found, so the item stays
 open.
