@@ -239,6 +239,8 @@ if {$view in {ss tt ff}} {
   set pin ""
   set group {}
   set early 0
+  set ::late_groups 0
+  set ::late_moved 0.0
   while {[gets $source line] >= 0} {
     regexp {^\s*pin\("(.+)"\)\s*\{\s*$} $line -> pin
     if {![llength $group]} {
@@ -253,7 +255,6 @@ if {$view in {ss tt ff}} {
     if {$line ne "$indent\}"} {
       continue
     }
-    puts $target [join $group "\n"]
 
     # attributes and tables of one group, as write_timing_model lays them out
     set attributes {}
@@ -291,16 +292,46 @@ if {$view in {ss tt ff}} {
     if {[dict exists $attributes timing_type]} {
       set type [dict get $attributes timing_type]
     }
-    if {$type in {rising_edge falling_edge} && [info exists loads($pin)]} {
+    if {!($type in {rising_edge falling_edge} && [info exists loads($pin)])} {
+      puts $target [join $group "\n"]
+    } else {
       set launch [list [dict get $attributes related_pin] [expr {$type eq "rising_edge" ? "rise" : "fall"}]]
       if {![dict exists $arrivals(nominal,$pin) $launch]} {
         error "$pin: a clock-to-output group from $launch without a flat arrival"
       }
       lassign [dict get $arrivals(nominal,$pin) $launch] late_rise late_fall early_rise early_fall
 
-      # the late table moved to the flat earliest arrival at the port's load, and never later than the late table
+      # write_timing_model takes each table from the driver's own table, shifted so that it gives the flat
+      # arrival at the load that the driver sees in the block, its part of the net included, while a timer
+      # reads the table at the port's load alone: so the late table lies below flat timing by the driver's
+      # delay over that part. A late table below the flat latest
+      # arrival at the port's load is moved up to it
       foreach rf {rise fall} {
         set late_at_load [table_at $table_index(cell_$rf) $table_values(cell_$rf) $loads($pin)]
+        set late_offset [expr {max(0.0, [set late_$rf] - $late_at_load)}]
+        if {$late_offset > 0} {
+          set table_values(cell_$rf) [lmap value $table_values(cell_$rf) {format %.5f [expr {$value + $late_offset}]}]
+          set late_at_load [expr {$late_at_load + $late_offset}]
+          set ::late_moved [expr {max($::late_moved, $late_offset)}]
+          incr ::late_groups
+        }
+        set late_at($rf) $late_at_load
+      }
+      set table ""
+      foreach item $group {
+        if {[regexp {^\s*(\w+)\(\S*\)\s*\{$} $item -> name]} {
+          set table $name
+        } elseif {$table in {cell_rise cell_fall} && [regexp {values\("[^"]*"\)} $item]} {
+          set item [regsub {values\("[^"]*"\)} $item "values(\"[join $table_values($table) ,]\")"]
+        } elseif {[string trim $item] eq "\}"} {
+          set table ""
+        }
+        puts $target $item
+      }
+
+      # the late table moved to the flat earliest arrival at the port's load, and never later than the late table
+      foreach rf {rise fall} {
+        set late_at_load $late_at($rf)
         set offset [expr {min(0.0, [set early_$rf] - $late_at_load)}]
         set moved [join [lmap value $table_values(cell_$rf) {format %.5f [expr {$value + $offset}]}] ,]
         puts $target "${indent}timing(early) \{"
@@ -318,4 +349,5 @@ if {$view in {ss tt ff}} {
   close $source
   close $target
   puts "early clock-to-output groups: $early for [llength $outputs] outputs"
+  puts [format "late clock-to-output tables moved up to flat timing: %d, by up to %.1f ps" $::late_groups $::late_moved]
 }

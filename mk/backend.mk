@@ -111,10 +111,10 @@ $(FLOW_DIR)/stamps/eco2.sha: $(FLOW_DIR)/5_5_eco.odb $(BACKEND_COMMON) flow/repa
 $(FLOW_DIR)/5_6_eco2.odb: $(FLOW_DIR)/stamps/eco2.sha
 	$(call eco_round,5_5_eco,5_6_eco2,eco2,0,$(ECO2_SETUP_MARGIN))
 
-# a third round on the routed result of the second, with no tree driver moved, that repairs setup to
-# ECO3_SETUP_MARGIN on the estimate, since the routes of a round's changed nets read up to 9 ps slower
-# than their estimate. Its repair inserts no buffer (flow/eco3.tcl). The finish stage takes it only
-# when FINISH_FROM = 5_7_eco3 (make eco1-gds FINISH_FROM=5_7_eco3)
+# a third round on the routed result of the second (flow/eco3.tcl): the launch register of each setup
+# miss is clocked from a tree driver nearby that leads its clock, so that its paths get ECO3_SETUP_MARGIN
+# on the estimate, and the hold paths that it launches get delay cells. ECO 1's finish stage takes it
+# (FINISH_FROM = 5_7_eco3 in mk/eco1.mk)
 ECO3_SETUP_MARGIN ?= 12
 $(FLOW_DIR)/stamps/eco3.sha: $(FLOW_DIR)/5_6_eco2.odb $(BACKEND_COMMON) flow/repair_setup.tcl flow/extract.tcl flow/eco.tcl \
 		flow/eco3.tcl flow/eco_route.tcl flow/route_steps.tcl flow/stale_access.tcl FORCE

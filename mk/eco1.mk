@@ -13,7 +13,7 @@ ECO1_VARS := FLOW_DIR=$(ECO1_DIR)/flow DESIGN_JSON=$(ECO1_SRC)/design.json SIM_D
 	SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_LOG=$(ECO1_DIR)/signoff_all.txt SIGNOFF_RUN_LOG=$(ECO1_DIR)/signoff_run.log \
 	HANDOFF_DIR=$(ECO1_DIR)/handoff FORMAL_DIR=$(ECO1_DIR)/formal FORMAL_ROOT=$(ECO1_SRC) \
 	FOURSTATE_PATCHES=$(ECO1_RTL_PATCH) FOURSTATE_DIR=$(ECO1_DIR)/fourstate TARGETS_DIR=$(ECO1_DIR)/targets \
-	SCAN_DIR=$(ECO1_DIR)/scan_shift DOC_IMAGE=doc/images/eco1_final.png
+	SCAN_DIR=$(ECO1_DIR)/scan_shift DOC_IMAGE=doc/images/eco1_final.png FINISH_FROM=5_7_eco3
 ECO1_MAKE := $(MAKE) --no-print-directory $(ECO1_VARS)
 
 # patched copy, redone when a copied file or a patch changes; several makes may ask at once
