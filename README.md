@@ -178,9 +178,6 @@ synthesised one in both whole runs, and gatesim passed on it. What in a
 whole run changes the rtl result has not been found, so the item stays
 open.
 
-CI (`.ci/run` in a clean clone with this commit's flow, empty HOME, 8
-threads) passed in 1,110 s, within the 20-minute aim.
-
 A third post-route ECO round, `make eco1-gds FINISH_FROM=5_7_eco3`
 (`flow/eco3.tcl`: the repair to 12 ps of margin without buffering moves, on
 E15's route), took the worst setup slack from -7.9 to -3.5 ps on its
@@ -261,7 +258,7 @@ and none has yet been through a release run.
 | Each output of the hand-off models carries an earliest clock-to-output beside the latest; the budget check holds it to flat timing and a read-back in sta requires hold to take it | all 1,627 outputs at SS, TT and FF within 0.01 ps, and each check fails on its bad input, on a clock-tree stand-in database | stand-in, not a final database |
 | `+test=errors` checks how each retry hunt ends, and the model drops markers parsed before a hunt; its 48 cases run from one table, so the bench builds about as fast as before (11:13 against 11:27 for `make bench` on a loaded machine; 25:53 with one task per case) | 12 of 12 runs pass; the mutants check still kills 29 of 30 (mutant 30, below) and all 20 of the control draw | CI of b912dd4 |
 | `make correlation` compares the global-route estimate with the extraction of the detailed route | on 1.0's database, setup at SS lost 34.3 ps on the mean over the 20 worst extracted endpoints, mostly as cell delay (+21.0 ps) and wire delay (+16.3 ps) behind the quad queues' word clock-gate enables; hold at FF moved by +2.5 ps; the layer values that would fit the extraction are listed but not applied | X1 (R8, the route after its first pass at 12 threads) |
-| CI runs ECO 1: the sign-off front checks and the bench of the patched copy, its flow through detailed placement, the floorplan and scan check on that placement and on settings that route on M8, which it must reject, and the early sign-off on that placement | passed in 1,435 s (23.9 minutes) in a clean clone with an empty HOME, 8 threads, nothing else running; the mutant check alone took 1,432 s of it, which missed the aim of about 20 minutes; CI took 1,146 s at 9eb2021 and 1,110 s with this commit's flow, within it. The placement retried its legalisation once (DPL-0036, as in P14), the floorplan and scan check passed and rejected the M8 settings, and the early sign-off passed placement (taps), exceptions, constrained and sdc | 42c4334 |
+| CI runs ECO 1: the sign-off front checks and the bench of the patched copy, its flow through detailed placement, the floorplan and scan check on that placement and on settings that route on M8, which it must reject, and the early sign-off on that placement | passed in every run; 1,110 s to 1,435 s (18.5 to 23.9 minutes) over the three runs of this set of checks, each in a clean clone with an empty HOME, 8 threads and nothing else running: 1,435 s at 42c4334, 1,146 s at 9eb2021 and 1,110 s at d1dece4. The aim of about 20 minutes is **missed** in the longest run, where the mutant check alone took 1,432 s. The placement retried its legalisation once (DPL-0036, as in P14), the floorplan and scan check passed and rejected the M8 settings, and the early sign-off passed placement (taps), exceptions, constrained and sdc | 42c4334, 9eb2021, d1dece4 |
 
 Open items:
 
