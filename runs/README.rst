@@ -40,4 +40,8 @@ took ECO 1 from an empty build folder to GDS and sign-off. Runs V1 and V2 ran
 the rtl check alone and the logic group alone on F3's databases, runs E16 to E19 tried a third
 post-route ECO round on F3's E15, and SO12 signed F3's final database off
 again with ``--record``, which wrote the rows of ``scilla_rqd_eco1`` in
-``signoff.csv``.
+``signoff.csv``. Runs V3 to V5 ran
+rtl with the function group, alone under the sign-off's own name, and with
+power; run E20 made the third post-route round a useful-skew round on F3's
+E15, F5 finished its database, and SO13, its sign-off, was lost with the
+machine before it ended.

@@ -394,6 +394,104 @@ timing on queue outputs, up to 15.3 ps at SS, 8.5 at TT and 4.6 at FF)
 failed as in SO11, and every other step and test passed.
 SO12's worst setup path is in ``reports/so12_worst_path.txt``.
 
+The rtl check beside other groups (V3 to V5)
+-------------------------------------------
+
+To find which part of a whole run changes the rtl result, the check ran
+with other groups on a copy of F3's final database, each run with its own
+``--out`` and nothing else beside it:
+
+.. list-table:: rtl with other groups on F3's final database
+   :header-rows: 1
+
+   * - Run
+     - command
+     - result
+   * - V3
+     - ``--only function,rtl -j 8``
+     - design, bench, coverage, mutants (1,601 s) and gatesim (1,739 s)
+       pass; rtl passes 7 of 7 items (2,564 s), 33,334 of 33,590 registers
+       proved and 256 points on random cycles
+   * - V4
+     - ``--only rtl -j 2``, a configuration of the sign-off's own name
+       ``scilla_rqd_eco1`` naming the copy's folder
+     - rtl proves every register, 1,002 s (it failed only on the pending
+       row of that time)
+   * - V5
+     - ``--only power,rtl -j 4``, the same configuration
+     - power passes 4 of 4 items (1,053 s); the rtl result was lost with
+       the machine
+
+So neither the function group, nor power, nor the configuration's name
+changes the result. In the whole runs' rtl folder the miter's netlist side
+(``abc.aig``, 193,413 bytes) differed from the run alone (193,225 bytes),
+while the RTL side's read logs were equal: the whole run compared the RTL
+with a netlist of 33,643 registers, the run alone with one of 33,590. Of
+the final netlist's registers, ``bus_hit`` of each quad queue and the top's
+``bus_opened`` (with a copy, ``bus_opened[0]$_SDFF_PN0__1546``) carry names
+that the RTL does not have, so their partners are found by the check's own
+matching. The layout, decks, timing and project groups were not run with
+rtl.
+
+Useful skew at the launch register (E20, F5)
+--------------------------------------------
+
+Each repair of the data path of F3's last misses lost about 9 ps between
+its estimate and its route (E15, E17). The misses all start at one
+register, the link receiver's ``showing_head`` of column 0, whose leaf
+clock arrived 44 ps after that of the CRC slot 3 registers they end at,
+while its own inputs had 321 ps of setup slack. ``flow/eco3.tcl`` (as in
+1f65544, whose comment was reworded since) was made a useful-skew round:
+each launch register of a setup miss at SS is moved to a clock-tree net
+whose driver lies within 20 um and leads its clock by the least gain that
+gives 12 ps of margin, its inputs keeping 100 ps; delay cells
+(``HB1xp67``) go in front of each pin whose hold path from a moved register
+is under 6 ps at either corner; only the new cells are legalised, and only
+their nets, their neighbours' and both clock nets are routed again.
+
+Run E20 (``make eco1-eco3 ROUTE_THREADS=12`` on F3's ``5_6_eco2``):
+
+- one register moved: ``showing_head`` of column 0 from
+  ``clknet_leaf_285_clock_root_regs`` to ``clknet_leaf_144_clock_root``,
+  28.7 ps earlier at the driver; the estimate gained 10.4 ps (the clock
+  reconvergence pessimism between launch and capture fell from 12.5 to
+  4.5 ps);
+- one delay cell, on column 2's ``head[52]/SI`` (the scan stage from the
+  moved register, -2.7 ps at FF after the move);
+- 9 nets and 12 nets with stale pin access routed again, 0 violations;
+- extraction 146 s, the round 455 s (5.6 GB), its route 1,587 s
+  (31.0 GB); 2,188 s in all.
+
+F5 is the finish stage from E20's database (``make eco1-gds
+ROUTE_THREADS=12``: finish 252 s, GDS 21 s, picture 9 s). Its final
+report read setup +1.3 ps at SS (TNS 0; the worst endpoint CRC slot 0's
+``crc_ok``, which the round did not touch), ``showing_head`` into
+``term_full[12]`` +5.8 ps with the launch clock at 295.9 ps, hold +2.0 ps
+at FF and +21.0 ps at SS, 142,978 cells and 24,309.1 um2 of cells.
+
+The hand-off's port-budget check failed on F3's models because
+``write_timing_model`` shifts each clock-to-output table so that it gives
+the flat arrival at the driver's whole in-block load, while a timer reads
+the table at the port's load alone, so the late table lay below flat timing
+(23 ps at SS on ``vs_q0_cmd[14]``) and the early table derived from it too.
+``flow/handoff.tcl`` now raises each late table that lies below the
+nominal flat latest arrival at the port's load to it before deriving the
+early one. On F3's database 1,266 SS tables moved, by up to 31.2 ps, and
+the budget check passed at every corner, each port within its budget and
+each early clock-to-output within 1 ps of flat timing.
+
+Sign-off of F5's database (SO13)
+--------------------------------
+
+SO13 (``make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=10
+SIGNOFF_FLAGS=--record`` on F3's build folder, the finish stage on E20's
+database) was still running when the machine was replaced. Its log,
+report and build folder were lost with it, so it has no result: at the
+last reading lock, size, structure, placement, design, crossings, frozen,
+equiv, bench and grid had passed, and of the own steps the hand-off's pin
+check. The figures it wrote to ``runs/signoff.csv`` (setup +1.3 ps, hold
++2.0 ps) were not kept.
+
 Not covered
 -----------
 

@@ -81,3 +81,9 @@ E18,2026-12-28,57e40f5 with 8 loads,"F4: the third round with buffers of 8 or mo
 E19,2026-12-28,57e40f5,"F4: the third round with buffers of 16 or more loads moved (7, 11 to 39 um), 30 cells changed, 89 nets routed again to 0 violations; estimate +12.2 ps setup on the moved nets' old extraction, extracted -43.1 ps: the moved buffers lengthened other paths; the moves were taken out",-43.1 (extracted),-984.4 (extracted),+2.0 (FF; extracted),,0,24310.4,142994,eco1_flow.rst,2007,30693
 SO12,2026-12-28,02bc38c's flow (57e40f5 checked out with the third round unused),"make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record on F3's build folder, the finish stage again on E15's database: SIGNOFF FAIL, 27 passed; open slack (-7.9 ps, as SO11) and rtl (19,860 of 33,643 registers, as SO11, where the check alone passed in V1); record failed on its stale pending row after the run wrote runs/signoff.csv; own steps: targets and handoff fail as in SO11, the rest pass",-7.9,-20.3,+1.8 (FF),0 (R9),0 (routing and DRC deck),24311.4,143030,eco1_flow.rst,4431,
 V2,2026-12-28,d1dece4,"the whole logic group alone (signoff run --only logic -j 10, own --out) on F3's final database: size, structure, equiv, crossings and frozen pass; rtl proves its registers (256 points on random cycles, no difference) and fails only on its pending row",,,,,,,,eco1_flow.rst,1189,
+V3,2026-12-28,6c4d015,"the function group and rtl (signoff run --only function,rtl -j 8, own --out) on a copy of F3's final database: design, bench, coverage, mutants and gatesim pass; rtl passes 7 of 7 items, 33,334 of 33,590 registers proved, 256 points on random cycles",,,,,,,,eco1_flow.rst,2564,
+V4,2026-12-28,6c4d015,"rtl alone (--only rtl -j 2) with a configuration of the sign-off's own name on the copy's folder: every register proved; failed only on the pending row of that time",,,,,,,,eco1_flow.rst,1002,
+V5,2026-12-28,6c4d015,"power and rtl (--only power,rtl -j 4), the same configuration: power passes 4 of 4 items; the rtl result was lost with the machine",,,,,,,,eco1_flow.rst,1053,
+E20,2026-12-28,flow/eco3.tcl of 1f65544,"F5: the third round as useful skew on F3's E15: showing_head of column 0 moved to a tree net 28.7 ps earlier, one hold delay cell, 21 nets routed again to 0 violations; estimate gain 10.4 ps",+1.3 (extracted after the finish stage),0 (extracted),+2.0 (FF; extracted),,0,24309.1,142978,eco1_flow.rst,2188,31000
+F5,2026-12-28,1f65544's flow,"the finish stage, GDS and picture from E20's database: setup +1.3 ps at SS (CRC slot 0's crc_ok), showing_head into term_full[12] +5.8 ps, hold +2.0 ps at FF and +21.0 ps at SS (flow's final report)",+1.3,0,+2.0 (FF),,,24309.1,142978,eco1_flow.rst,282,
+SO13,2026-12-28,1f65544's flow,"make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record on F3's build folder with the finish stage on E20's database: still running when the machine was replaced; log, report and build folder lost, no result",,,,,,,,eco1_flow.rst,,
