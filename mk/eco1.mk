@@ -96,11 +96,11 @@ eco1-throughput-test: eco1-src $(ECO1_SRC)/design_1.0.json
 
 # the ECO's sign-off compares its outline and pins with release 1.0's floorplan, and adds the reset
 # bench, the throughput over seeds and timings, and each of them on release 1.0 to the own steps
-ECO1_OWN_STEPS = $(OWN_STEPS) reset-async eco1-reset-async-test eco1-test-1.0 throughput eco1-throughput-test
+ECO1_OWN_CHAINS = $(OWN_CHAINS) reset-async,throughput eco1-reset-async-test,eco1-test-1.0,eco1-throughput-test
 
 .PHONY: signoff signoff-1.0
 signoff: eco1-src
 	$(MAKE) --no-print-directory build/flow/2_floorplan.odb
-	$(ECO1_MAKE) signoff-run OWN_STEPS='$(ECO1_OWN_STEPS)'
+	$(ECO1_MAKE) signoff-run OWN_CHAINS='$(ECO1_OWN_CHAINS)'
 signoff-1.0:
 	$(MAKE) --no-print-directory signoff-run

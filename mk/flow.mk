@@ -15,11 +15,12 @@ FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/common.tcl $(SDC_FILE)
 # design sources, as design.json lists them
 RTL_FILES = $(shell python3 -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r,f) for f in d["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
-# stage checksum: the stamp is rewritten only when its inputs' content or the listed values change
+# stage checksum: the stamp is rewritten only when its inputs' content or the listed values change; each make
+# writes its own temporary file, since the own steps' makes ask at once
 define checksum
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } >$$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # stage run: output to its log, the log's tail on a failure, the wall time to the run time report

@@ -14,11 +14,13 @@ fourstate-test:
 	@grep '^FOURSTATE FAIL' $(FOURSTATE_DIR)_fault.log
 	@echo "four-state simulation: fails on the patched design, as it must"
 
-# the command runs beside the own steps, which read only the final database and use up to four threads;
-# every step runs, and the target fails at the end if any did
+# the command runs first and alone; then the own steps, which read only the final database and use up to
+# four threads each, run in chains side by side. A chain's steps share folders and run in turn; chains share
+# none. Every step runs, and the target fails at the end if any did
 SIGNOFF_RUN_LOG ?= build/signoff_run.log
-OWN_STEPS := handoff prove-checker fourstate scan-shift clock-report targets fourstate-test scan-shift-test \
-	clock-report-test targets-test prove-checker-test handoff-budgets-test handoff-pins-test handoff-scan-test
+OWN_CHAINS := handoff,handoff-budgets-test,handoff-pins-test,handoff-scan-test \
+	clock-report,clock-report-test,scan-shift,scan-shift-test,targets,targets-test \
+	prove-checker,prove-checker-test,fourstate,fourstate-test
 
 .PHONY: signoff-run
 signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(REPORTS)/final.png
@@ -27,17 +29,27 @@ signoff-run: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.odb $(REPORTS)/final.pn
 	@command="signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"; \
 	echo "== $$command (output in $(SIGNOFF_RUN_LOG))"; \
 	start=$$(date +%s); \
-	$$command >$(SIGNOFF_RUN_LOG) 2>&1 & command_pid=$$!; \
-	failed=""; \
-	for name in $(OWN_STEPS); do \
-	  step="$(MAKE) --no-print-directory $$name"; \
-	  echo "== $$step"; \
-	  step_start=$$(date +%s); \
-	  if $$step; then verdict=ok; else verdict=FAIL; failed="$$failed|$$step"; fi; \
-	  printf '%-5s %s (%d s)\n' $$verdict "$$step" $$(( $$(date +%s) - step_start )) >>$(SIGNOFF_LOG); \
-	done; \
-	if wait $$command_pid; then verdict=ok; else verdict=FAIL; failed="$$failed|$$command"; fi; \
+	if $$command >$(SIGNOFF_RUN_LOG) 2>&1; then verdict=ok; else verdict=FAIL; fi; \
 	printf '%-5s %s (%d s)\n' $$verdict "$$command" $$(( $$(date +%s) - start )) >>$(SIGNOFF_LOG); \
-	echo; tail -n 40 $(SIGNOFF_RUN_LOG); \
-	echo; cat $(SIGNOFF_LOG); \
-	test -z "$$failed"
+	echo; tail -n 40 $(SIGNOFF_RUN_LOG)
+	@$(MAKE) --no-print-directory own-steps
+	@echo; cat $(SIGNOFF_LOG)
+	@! grep -q '^FAIL' $(SIGNOFF_LOG)
+
+# each chain's output goes to its own log beside the sign-off log, and each step's verdict and time to that log
+.PHONY: own-steps
+own-steps:
+	@chain_number=0; \
+	for chain in $(OWN_CHAINS); do \
+	  chain_number=$$(( chain_number + 1 )); \
+	  chain_log=$(basename $(SIGNOFF_LOG))_chain$$chain_number.log; \
+	  echo "== chain $$chain_number: $${chain//,/ } (output in $$chain_log)"; \
+	  ( for name in $${chain//,/ }; do \
+	      step="$(MAKE) --no-print-directory $$name"; \
+	      echo "== $$step"; \
+	      step_start=$$(date +%s); \
+	      if $$step; then verdict=ok; else verdict=FAIL; fi; \
+	      printf '%-5s %s (%d s)\n' $$verdict "$$step" $$(( $$(date +%s) - step_start )) >>$(SIGNOFF_LOG); \
+	    done >$$chain_log 2>&1 ) & \
+	done; \
+	wait
