@@ -45,3 +45,13 @@ rtl with the function group, alone under the sign-off's own name, and with
 power; run E20 made the third post-route round a useful-skew round on F3's
 E15, F5 finished its database, and SO13, its sign-off, was lost with the
 machine before it ended.
+
+Runs P16 and P17 tried the placed utilisation on the databases of a first
+start of F6, lost with its machine. Run F6 (P19, C8, G8, R10, E21, E22,
+E23, ``eco1_flow.rst``) built ECO 1 again from an empty build folder, equal
+stage by stage to F3 and F5, and SO14 signed its final database off with
+``make signoff``, the command alone and the own steps after it; run P18
+tried the placed utilisation on F6's scan database. The rows of
+``scilla_rqd_eco1`` in ``signoff.csv`` are SO14's, and
+``reports/so14_signoff.txt``, ``reports/so14_worst_path.txt`` and
+``reports/so14_clock_report.txt`` are its excerpts.

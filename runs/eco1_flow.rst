@@ -492,9 +492,205 @@ equiv, bench and grid had passed, and of the own steps the hand-off's pin
 check. The figures it wrote to ``runs/signoff.csv`` (setup +1.3 ps, hold
 +2.0 ps) were not kept.
 
+ECO 1 from an empty build folder again (F6)
+-------------------------------------------
+
+E15's, E20's and F5's databases were lost with SO13's machine, and a first
+start of the same run at 1f65544 was lost with the next one during its
+detailed route. F6 built ECO 1's layout again on a new machine from an
+empty build folder, with the flow of 1f65544 (commit 7ddd3a4, which
+changed only records): ``make eco1-final eco1-gds eco1-doc-image
+ROUTE_THREADS=12``, 14,712 s (4 h 05 min) to the GDS and picture, with
+CI's check of 8867747 (1,276 s), the placement attempt P18 and two
+Verilator builds of the bench beside its first 80 minutes. Its stage
+times were: synthesis 146 s, floorplan 14, power grid 90, scan 9, global
+placement 336, stitching 15, placement 215, clock tree 592 and its repair
+861, global route 914, hold pads 174, global-route repair 729, detailed
+route 4,140 (31.3 GB), the three post-route rounds 2,154, 2,161 and 1,840
+(each with its extraction and route; peaks 31.4, 31.1 and 30.9 GB), finish
+277, GDS 22 and picture 10.
+
+Every stage gave the figures of its run in F3 and F5: placement P19 as
+P15 (115,714 cells, 21,430.4 um2, -64.1 ps, 53.18% placed), the tree C8
+as C7 (+2.9 ps setup, -16.3 ps hold at FF before the global-route
+repair), the global route G8 as G7 (-13.5 ps, TNS -85.3 ps), the detailed
+route R10 as R9 (41,176 violations after the first pass, 0 after 8,
+extracted -5.3 ps), the rounds E21 and E22 as E14 and E15 (347 and 38
+cells changed, 1,279 and 106 nets routed again; -7.9 ps on the
+extraction after E22), and the useful-skew round E23 as E20 (the column-0
+``showing_head`` register moved to an earlier leaf, one delay cell on
+column 2's ``head[52]/SI``, 9 nets and 12 nets with stale pin access
+routed again to 0 violations). The finish stage's report read setup
++1.3 ps at SS (TNS 0), hold +2.0 ps at FF and +21.0 ps at SS, 142,978
+cells and 24,309.1 um2 of cells, as F5's.
+
+Placed utilisation: three attempts (P16 to P18)
+-----------------------------------------------
+
+ECO 1 places at 53.18% of the core (27,372.3 of 51,475.0 um2: 21,430.4 um2
+of standard cells, 136.8 of taps, 5,805.2 of macros) against the
+specification's 52% +/- 1, on release 1.0's outline, which the ``[frozen]``
+table holds. Of the standard-cell area, the 33,557 scan flops
+(``SDFHx1``) take 12,231.5 um2 (57%) and the 11,579 buffers 1,081.3 um2.
+Global placement's timing-driven repair, in its first iteration at an
+overflow of 0.632, inserts 11,749 buffers in 2,269 nets (884.2 um2, 4.03%
+of the cell area) and in its second, at 0.194, 304 (15.0 um2); the
+placement stage's repair adds 111. The target needs at least 90.6 um2 less.
+Each attempt below started from a database of the flow as it stands, in a
+scratch folder outside the build, and was judged at detailed placement by
+the placement report:
+
+.. list-table:: attempts at the placed utilisation
+   :header-rows: 1
+
+   * - Run
+     - change
+     - result
+   * - P16
+     - ``repair_timing -recover_power 100`` after detailed placement, on
+       the placement stage's database (also with ``-setup_margin 60`` and
+       ``-slack_margin 60``, which gave the same result)
+     - 8,980 cells sized down, standard cells 21,567.1 to 21,471.7 um2
+       (52.99%), but setup at SS from -64.1 ps (TNS -2,333.5 ps) to
+       -68.1 ps with a TNS of -320,479 ps: the timing that the later
+       stages close is spent
+   * - P17
+     - the placer's 9,211 repair buffers (893.8 um2) removed from the
+       stitched database, then the placement stage's repair and
+       legalisation
+     - 20,650.7 um2 after the removal, 22,985.3 um2 after the repair
+       (about 55.9%), setup -3,739.9 ps at SS, TNS -45.8 us: the repair
+       without the placer's view of the wires buffers more than the placer
+   * - P18
+     - global placement without ``-timing_driven``, then scan stitching,
+       the placement stage and ``scripts/targets.py`` (F6's scan database,
+       4 threads)
+     - the placement stage's repair inserted 19,660 buffers in 2,781 nets:
+       23,091.5 um2 of standard cells, 126,052 cells, 56.40%, setup
+       -2,596.0 ps at SS, TNS -28.8 us
+
+No attempt meets the target with the timing that the flow needs, so it
+stays listed with its best figure, 53.18% (P15, P19), and its cause: ECO
+1's logic (113,944 cells and 33,571 flops after synthesis against 113,787
+and 33,562) and the buffers of its timing repair on release 1.0's frozen
+core, where release 1.0 placed at 52.91%. A larger core would meet it,
+but the outline is frozen. P16 and P17 ran on the databases of F6's first
+start, whose placement gave P15's figures, and their scripts were lost with
+that machine; P18's script is the global placement stage without the one
+flag.
+
+Sign-off of F6's database (SO14)
+--------------------------------
+
+The rtl check had failed in each whole sign-off run with the own steps
+beside the command (SO11, SO12) and passed in every run without them (V1
+to V4). ``make signoff`` was changed at 8867747 to run the command first
+and alone and then the own steps, in five chains side by side, the steps
+that share a folder in one chain; each make now writes a stage stamp
+through a temporary file of its own, so that the chains' makes can check
+the flow's stamps at once. The chain mechanism was tried on four cheap
+steps and a step that does not exist, which it logged as ``FAIL``. 8867747
+changes no stage, so SO14 (``make signoff ROUTE_THREADS=12
+SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` on F6's build folder) made no
+stage again and only signed off:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 35 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  design       14 of 14 items passed, 239 s
+   PASS  crossings    5 of 5 items passed, 264 s
+   PASS  frozen       4 of 4 items passed, 366 s
+   PASS  equiv        6 of 6 items passed, 712 s
+   PASS  bench        16 of 16 items passed, 827 s
+   PASS  coverage     3 of 3 items passed, 829 s
+   PASS  gatesim      24 of 24 items passed, 1331 s
+   PASS  lvs          7 of 7 items passed, 1348 s
+   PASS  drc          3 of 3 items passed, 1457 s
+   PASS  grid         7 of 7 items passed, 1461 s
+   PASS  mutants      2 of 2 items passed, 1642 s
+   PASS  parasitics   3 of 3 items passed, 1677 s
+   PASS  electrical   13 of 13 items passed, 1677 s
+   PASS  placement    4 of 4 items passed, 1690 s
+   PASS  slack        39 of 39 items passed, 1693 s
+   PASS  corners      11 of 11 items passed, 1693 s
+   PASS  macros       11 of 11 items passed, 1769 s
+   PASS  power        4 of 4 items passed, 1941 s
+   PASS  rtl          7 of 7 items passed, 2436 s
+   PASS  ir           2 of 2 items passed, 3391 s
+   PASS  exceptions   3 of 3 items passed, 3548 s
+   PASS  clocks       16 of 16 items passed, 3550 s
+   PASS  constrained  19 of 19 items passed, 3550 s
+   PASS  sdc          23 of 23 items passed, 3551 s
+   PASS  routing      6 of 6 items passed, 4436 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS scilla_rqd_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +1.3 ps (CRC slot 0's ``tail_lane[1]`` into ``crc_ok``,
+excerpt ``runs/reports/so14_worst_path.txt``), hold +2.0 ps at FF and
++21.0 ps at SS, in func and shift; output setup +166.1 ps at SS and
+output hold +31.3 ps at FF; data slew 298.8 ps at SS against 320; port
+skew of ``clk`` 28.4 ps at SS against 50; clock-tree slew 46.5 ps at TT;
+IR drop 2.17% (VDD) and 1.85% (VSS); power 232.4 mW at TT on the
+workload; ports, pins, pin order and outline unchanged against release
+1.0's floorplan. rtl passed 7 of 7 items (2,436 s), with the counts of V1:
+33,334 of 33,590 registers proved and 256 compare points of the CRC slots
+on 64 random runs of 20,000 cycles with no difference. Whether the own
+steps beside the command caused SO11's and SO12's rtl failures was not
+shown; no run since has put them beside it. Excerpt of the check lines
+and items: ``runs/reports/so14_signoff.txt``.
+
+The own steps then ran in their chains:
+
+.. code-block:: text
+
+   ok    make --no-print-directory prove-checker (3 s)
+   ok    make --no-print-directory prove-checker-test (2 s)
+   ok    make --no-print-directory fourstate (2 s)
+   ok    make --no-print-directory fourstate-test (2 s)
+   ok    make --no-print-directory reset-async (69 s)
+   ok    make --no-print-directory eco1-reset-async-test (70 s)
+   ok    make --no-print-directory eco1-test-1.0 (3 s)
+   ok    make --no-print-directory throughput (77 s)
+   ok    make --no-print-directory eco1-throughput-test (79 s)
+   ok    make --no-print-directory clock-report (337 s)
+   ok    make --no-print-directory clock-report-test (395 s)
+   ok    make --no-print-directory scan-shift (197 s)
+   ok    make --no-print-directory scan-shift-test (286 s)
+   FAIL  make --no-print-directory targets (11 s)
+   ok    make --no-print-directory targets-test (10 s)
+   ok    make --no-print-directory handoff (1754 s)
+   ok    make --no-print-directory handoff-budgets-test (8 s)
+   ok    make --no-print-directory handoff-pins-test (7 s)
+   ok    make --no-print-directory handoff-scan-test (8 s)
+
+The own steps took 1,782 s, the hand-off the longest; ``make signoff``
+took 6,239 s in all and exited with an error for ``targets`` alone. The
+ECO's two Verilator benches had been built in the same build folder
+beside F6, so ``throughput`` and ``eco1-test-1.0`` ran without a build. On
+F6's database ``targets`` gave SLVT 8.45% (12,079 of 143,031 cells),
+hold-buffer area 6.73% (1,637.0 of 24,311.4 um2) and placed utilisation
+53.18%, the miss; the clock report (``runs/reports/so14_clock_report.txt``,
+extracted) gave skew 51.8 ps at SS over all sinks of ``clk``, insertion
+319.2 ps and tree slew 57.9 ps at SS; scan shift passed all 17 chains;
+the hand-off's port budgets passed at every corner with each early
+clock-to-output within 1 ps of flat timing, as did the models' read-back
+(1,627 outputs at each corner within 0.01 ps) and the LEF and GDS pin
+check (2,303 of 2,303 shapes). The hand-off's row in
+``signoff/pending`` was removed; the utilisation row stays, with the
+attempts P16 to P18.
+
 Not covered
 -----------
 
-Neither SO11 nor SO12 is a pass: setup, rtl, targets and handoff stand in
-``signoff/pending``. E17's database (-3.5 ps) has not been signed off, and
-no release run of ECO 1 has been made.
+ECO 1 is not signed off: placed utilisation (53.18%) misses its target,
+which stands in ``signoff/pending``, though SO14 passed the sign-off
+command. SO14 is not a release run. Why the rtl check failed in SO11 and
+SO12 was not found: no run since has put the own steps beside the
+command. P16 and P17's scripts were not kept.

@@ -87,3 +87,15 @@ V5,2026-12-28,6c4d015,"power and rtl (--only power,rtl -j 4), the same configura
 E20,2026-12-28,flow/eco3.tcl of 1f65544,"F5: the third round as useful skew on F3's E15: showing_head of column 0 moved to a tree net 28.7 ps earlier, one hold delay cell, 21 nets routed again to 0 violations; estimate gain 10.4 ps",+1.3 (extracted after the finish stage),0 (extracted),+2.0 (FF; extracted),,0,24309.1,142978,eco1_flow.rst,2188,31000
 F5,2026-12-28,1f65544's flow,"the finish stage, GDS and picture from E20's database: setup +1.3 ps at SS (CRC slot 0's crc_ok), showing_head into term_full[12] +5.8 ps, hold +2.0 ps at FF and +21.0 ps at SS (flow's final report)",+1.3,0,+2.0 (FF),,,24309.1,142978,eco1_flow.rst,282,
 SO13,2026-12-28,1f65544's flow,"make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record on F3's build folder with the finish stage on E20's database: still running when the machine was replaced; log, report and build folder lost, no result",,,,,,,,eco1_flow.rst,,
+P16,2026-12-29,1f65544 and a script outside the repository,"utilisation attempt: repair_timing -recover_power 100 after detailed placement on the placement database of F6's first start (lost with its machine, equal to P15): 8,980 cells sized down, 52.99% placed, but setup -68.1 ps and TNS -320,479 ps at SS; rejected",-68.1,-320479,,,,21471.7,,eco1_flow.rst,,
+P17,2026-12-29,1f65544 and a script outside the repository,"utilisation attempt: the placer's 9,211 repair buffers (893.8 um2) removed from the stitched database, then the placement stage's repair and legalisation: 22,985.3 um2 of cells (about 55.9%), setup -3,739.9 ps at SS; rejected",-3739.9,-45800000,,,,22985.3,,eco1_flow.rst,,
+P18,2026-12-30,8867747's flow with global placement without -timing_driven (outside the repository),"utilisation attempt on F6's scan database, 4 threads: the placement stage's repair inserted 19,660 buffers in 2,781 nets; 56.40% placed (scripts/targets.py), setup -2,596.0 ps at SS; rejected",-2596.0,-28844495.4,not judged,,,23091.5,126052,eco1_flow.rst,,
+P19,2026-12-30,7ddd3a4 (1f65544's flow),"F6 (make eco1-final eco1-gds eco1-doc-image ROUTE_THREADS=12 on an empty build folder of a new machine): detailed placement, equal to P15 in every figure; 53.18% placed",-64.1,-2333.5,not judged,0,,21430.4,115714,eco1_flow.rst,215,2711
+C8,2026-12-30,7ddd3a4 (1f65544's flow),"F6: clock tree and its repair on P19, equal to C7",+2.9,0,-16.3 (FF),,,24035.2,140134,eco1_flow.rst,1453,2937
+G8,2026-12-30,7ddd3a4 (1f65544's flow),"F6: global route with both repair steps, equal to G7",-13.5,-85.3,+3.7 (FF; global-route estimate),0,,24280.1,142599,eco1_flow.rst,1817,5104
+R10,2026-12-30,7ddd3a4 (1f65544's flow),"F6: detailed route in steps on 12 threads, 0 violations after 8 passes (41,176 after the first, as R9); extracted -5.3 ps setup at SS and -0.1 ps hold at FF",-5.3 (extracted),-5.3 (extracted),-0.1 (FF; extracted),,0,24280.1,142599,eco1_flow.rst,4140,31301
+E21,2026-12-30,7ddd3a4 (1f65544's flow),"F6: first post-route ECO round, 347 cells changed, 1,279 nets routed again to 0 violations; extracted after its route -11.6 ps setup and +2.4 ps hold (as E14)",-11.6 (extracted),-45.0 (extracted),+2.4 (FF; extracted),,0,24306.5,142944,eco1_flow.rst,2154,31439
+E22,2026-12-30,7ddd3a4 (1f65544's flow),"F6: second post-route ECO round, 38 cells changed, 106 nets routed again to 0 violations; estimate +1.3 ps, extracted after its route -7.9 ps on the path of F3's misses (as E15)",-7.9 (extracted),-20.3 (extracted),+1.8 (FF; extracted),,0,24309.0,142977,eco1_flow.rst,2161,31104
+E23,2026-12-30,7ddd3a4 (1f65544's flow),"F6: the useful-skew round on E22's route, as E20: showing_head of column 0 moved to a tree leaf 28.7 ps earlier, one hold delay cell, 9 nets and 12 nets with stale pin access routed again to 0 violations",+1.3 (extracted after the finish stage),0 (extracted),+2.0 (FF; extracted),,0,24309.1,142978,eco1_flow.rst,1840,30907
+F6,2026-12-30,7ddd3a4 (1f65544's flow),"make eco1-final eco1-gds eco1-doc-image ROUTE_THREADS=12 on an empty build folder of a new machine: P19, C8, G8, R10, E21, E22, E23, finish, GDS and picture, each equal to its stage in F3 and F5; final report setup +1.3 ps at SS, hold +2.0 ps at FF",+1.3,0,+2.0 (FF),0,0,24309.1,142978,eco1_flow.rst,14712,32194
+SO14,2026-12-30,8867747 on F6's build folder,"make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record, the command alone and then the own steps in chains: SIGNOFF PASS, 29 passed, rtl 7 of 7 (4,458 s); own steps all pass but targets (placed utilisation 53.18%), 1,782 s; the handoff passes; make signoff exits with an error for targets",+1.3,0,+2.0 (FF),0 (R10),0 (routing and DRC deck),24311.4,143031,eco1_flow.rst,6239,15718

@@ -23,11 +23,11 @@ scilla_rqd_eco1,core_area_um2,51475
 scilla_rqd_eco1,die_area_um2,53944.5
 scilla_rqd_eco1,excepted_endpoints,73484
 scilla_rqd_eco1,exceptions,12
-scilla_rqd_eco1,hold_slack_ns,0.001836
+scilla_rqd_eco1,hold_slack_ns,0.001976
 scilla_rqd_eco1,max_delays_ns,1
 scilla_rqd_eco1,period_ns,1
-scilla_rqd_eco1,power_mw,232.421
-scilla_rqd_eco1,setup_slack_ns,-0.007873
+scilla_rqd_eco1,power_mw,232.422
+scilla_rqd_eco1,setup_slack_ns,0.001311
 scilla_rqd_eco1,synth_cells,114310
 scilla_rqd_eco1,timed_endpoints,182107
-scilla_rqd_eco1,wire_length_um,1.29929e+06
+scilla_rqd_eco1,wire_length_um,1.2993e+06
