@@ -39,20 +39,22 @@ frozen sources in `build/eco1/src`, so release 1.0's RTL and scripts are
 unchanged. `make signoff-1.0` builds and signs off release 1.0's RTL with
 the current flow, and commit b23d9c0 rebuilds the release itself. The specification, the
 interface, the integration notes, the protocol models and the design review
-state the changed rules. **ECO 1 is not signed off.** Its layout is a new
-run of the patched RTL through the same flow on release 1.0's floorplan
-(`make signoff`, configuration `signoff/scilla_rqd_eco1.toml` with a
-`[frozen]` table that holds the ports, pins, pin order and outline to
-release 1.0's floorplan). Run F3 (`make signoff` at commit 38cc29d, empty
-build folder) built it to GDS with a clean detailed route and two ECO
-rounds. Its sign-off SO11 and a second sign-off of the same database,
-SO12 (`make signoff SIGNOFF_FLAGS=--record` with 02bc38c's flow, the
-third ECO round added since taking no part, which
-wrote `runs/signoff.csv`), gave **SIGNOFF FAIL**: 27 checks passed in
-each; slack (setup -7.9 ps at SS on 5 endpoints) and rtl are open in
-`signoff/pending`, and record failed in SO12 only on its pending row,
-which SO12's figures made stale and which is now removed. Of the own
-scripts, targets and handoff failed (section [ECO 1](#eco-1)).
+state the changed rules. **ECO 1 is not signed off**, although its layout
+passes the sign-off command. The layout is a new run of the patched RTL
+through the same flow on release 1.0's floorplan (configuration
+`signoff/scilla_rqd_eco1.toml`, whose `[frozen]` table holds the ports,
+pins, pin order and outline to release 1.0's floorplan). Run F6 (commit
+7ddd3a4, whose flow is that of 1f65544, from an empty build folder) built
+it to GDS with a clean detailed route and three post-route rounds, the
+last a useful-skew move of one launch register, and its sign-off SO14
+(`make signoff SIGNOFF_FLAGS=--record` at commit 8867747 on F6's build
+folder) gave **SIGNOFF PASS**, 29 checks passed, none of them pending.
+Every own script of `make signoff` passed, each also failing on its bad
+input, but one: targets, where utilisation after placement is 53.18%
+against 52% +/- 1. Three attempts at placement did not meet it, so the
+miss stands in `signoff/pending` with its cause, and ECO 1's five faults
+stay open (section [ECO 1](#eco-1)). Release 1.0 stays the only
+signed-off version.
 
 ## Release 1.0
 
@@ -148,88 +150,104 @@ interface now requires the link layer never to send again a packet that
 and the bench's link layer follows it. An integrator must check this rule of
 the link layer.
 
-![placement and power grid of ECO 1, run F3](doc/images/eco1_final.png)
+![placement and power grid of ECO 1, run F6](doc/images/eco1_final.png)
 
-ECO 1's final database from run F3 (commit 38cc29d), drawn by
-`make eco1-doc-image`. F3's figures (record
-[runs/eco1_flow.rst](runs/eco1_flow.rst), runs P15, C7, G7, R9, E14, E15,
-SO11, SO12):
+ECO 1's final database from run F6 (`make eco1-final eco1-gds
+eco1-doc-image ROUTE_THREADS=12` at commit 7ddd3a4, whose flow is that of
+1f65544, on an empty build folder), drawn by `make eco1-doc-image`, and
+its sign-off SO14 (`make signoff ROUTE_THREADS=12 SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--record` at 8867747 on F6's build folder, which only signed
+off: 8867747 changes no stage). F6 went through placement P19, clock
+tree C8, global route G8, detailed route R10, the two repair rounds E21
+and E22 (`flow/eco.tcl`) and the useful-skew round E23 (`flow/eco3.tcl`),
+and each stage gave the figures of the same stage in the earlier runs F3
+and F5 (record [runs/eco1_flow.rst](runs/eco1_flow.rst)):
 
-| Figure | Limit | ECO 1, F3 | Release 1.0, REL1 |
+| Figure | Limit | ECO 1, F6 and SO14 | Release 1.0, REL1 |
 |---|---|---|---|
-| Setup WNS / TNS at SS, func (sign-off) | 0 | **-7.9 ps / -20.3 ps**, 5 endpoints, `showing_head` into CRC slot 3's `term_full[12]` | +6.3 ps / 0 |
-| Hold WNS at FF (sign-off) | 0 | +1.8 ps | +5.3 ps |
-| Detailed-route violations | 0 | 0 after R9 (8 passes), E14 and E15; sign-off's routing, drc and lvs pass | 0 |
-| Router peak memory | under 40 GB | 30.9 GB, 12 threads, no swap | 28.0 GB, 8 threads |
-| Cells, cell area | | 143,030, 24,311.4 um2 | 141,932, 24,194.1 um2 |
-| Utilisation after placement | 52% +/- 1 | **53.18%** | 52.91% |
-| Boundary against release 1.0's floorplan (`[frozen]`) | unchanged | ports, pins, pin order and outline unchanged | |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**, SO11 and SO12: 27 passed; slack and rtl open; record failed (SO11: no row; SO12: its stale pending row) | SIGNOFF PASS |
-| Own scripts | pass | all pass but targets and handoff (the models' early clock-to-output below nominal flat timing on 42 queue outputs, by up to 15.3 ps at SS, 8.5 at TT, 4.6 at FF); each test on a bad input fails as it must (SO11, SO12) | all pass |
-| Flow to GDS, sign-off | | about 15,900 s from the start of `make signoff` (route and ECO routes on 12 threads); 5,531 s at `-j 8` (SO11), 4,431 s at `-j 10` (SO12) | 22,537 s; 6,677 s |
+| Setup WNS / TNS at SS, func (sign-off) | 0 | +1.3 ps / 0, CRC slot 0's `tail_lane[1]` into `crc_ok` | +6.3 ps / 0 |
+| Hold WNS at FF / SS, func and shift (sign-off) | 0 | +2.0 ps / +21.0 ps | +5.3 / +24.1 ps |
+| Output setup / hold (sign-off) | 0 | +166.1 ps at SS / +31.3 ps at FF | +217.9 ps / +34.5 ps |
+| Data slew (sign-off) | 320 ps | 298.8 ps at SS, 284.8 at TT, 297.0 at FF | 302.1, 288.1, 284.8 ps |
+| Output capacitance (sign-off) | Liberty's limit | 15.55 fF worst against 23.04 | 19.07 fF |
+| Port skew of clk (sign-off) | 50 ps | 28.4 ps at SS | 29.6 ps |
+| Clock-tree slew (sign-off) | 60 ps | 46.5 ps at TT | 44.7 ps |
+| Clock skew, all sinks of clk with SRAM pins (own report, extracted) | 80 ps | 51.8 ps at SS, 41.2 at TT, 37.1 at FF | 59.6, 48.5, 43.9 ps |
+| Insertion delay (own report) | at most 350 ps | 319.2 ps at SS, latest sink | 333.0 ps |
+| Clock-tree slew (own report) | 60 ps | 57.9 ps at SS | 55.0 ps |
+| Detailed-route violations | 0 | 0 after R10 (8 passes) and each post-route route (E21, E22, E23); sign-off's routing (0 opens, violations and shorts), drc and lvs pass | 0 |
+| Router peak memory | under 40 GB | 31.4 GB (E21), 12 threads, no swap file | 28.0 GB, 8 threads |
+| Cells, cell area | | 142,978, 24,309.1 um2 (flow's final report) | 141,932, 24,194.1 um2 |
+| Utilisation after placement | 52% +/- 1 | **53.18%** (P19; three attempts, below) | 52.91% |
+| SLVT share | at most 25% of cells | 8.45% | 8.48% |
+| Hold-buffer area | under 10% of cell area | 6.73% | 7.00% |
+| Static IR drop (sign-off, an estimate) | 3% per rail | VDD 2.17%, VSS 1.85% | 2.17%, 1.85% |
+| Power, `test=workload`, TT (an estimate) | | 232.4 mW | 232.5 mW |
+| Boundary against release 1.0's floorplan (`[frozen]`) | unchanged | ports, pins, pin order and outline: 0 changes | |
+| rtl (sign-off) | pass | 33,334 of 33,590 registers proved, 256 compare points of the CRC slots on 64 random runs of 20,000 cycles with no difference | pass |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, SO14: 29 passed; antenna, rebuilt, levels, faults and record not applicable (record wrote `runs/signoff.csv`) | SIGNOFF PASS |
+| Own scripts | pass | all pass but targets (placed utilisation): prove-checker, fourstate, scan-shift (all 17 chains), clock-report, handoff (views built; port budgets, the models' read-back, LEF and GDS pins and scan tracing pass), the reset bench, the throughput over seeds and timings, and each one's test on its bad input or on release 1.0, as it must | all pass |
+| Run time | | F6: 14,712 s from an empty build folder to the GDS and picture (detailed route 4,140 s, routes on 12 threads; CI and a placement attempt beside its first 80 minutes); SO14: the command 4,458 s at `-j 14` alone, then the own steps 1,782 s (the hand-off 1,754 s); 6,239 s in all | 22,537 s; 6,677 s |
 
-The rtl check fails in the whole sign-off runs (SO11 and SO12: 19,860 of
-33,643 registers' next states differ, with 142 RTL and 78 netlist
-registers without a partner), but passed, 7 of 7 items, when it ran alone
-(`signoff run --only rtl`, run V1) on the same final database and on F3's
-routed and ECO databases, and again with the whole logic group
-(`--only logic`, run V2); equiv proved the final netlist equal to the
-synthesised one in both whole runs, and gatesim passed on it. What in a
-whole run changes the rtl result has not been found, so the item stays
-open.
+The rtl check, which in F3's sign-offs SO11 and SO12 had failed while it
+passed alone on the same database (run V1) and beside other groups (V2,
+V3), passed in SO14, where the command ran alone and the own steps only
+after it, as `make signoff` now runs them. Whether the own steps beside the
+command caused the earlier failures was not shown.
 
-A third post-route ECO round, `make eco1-gds FINISH_FROM=5_7_eco3`
-(`flow/eco3.tcl`: the repair to 12 ps of margin without buffering moves, on
-E15's route), took the worst setup slack from -7.9 to -3.5 ps on its
-extraction (run E17, 2 endpoints, TNS -4.6 ps, hold +2.0 ps at FF); its
-estimate had read +5.7 ps. A form that also moved high-fanout buffers on
-the failing paths to their loads read -43.1 ps (run E19). Neither meets
-timing, so the finish stage of ECO 1 still takes E15's database, and E17's
-result has not been signed off (record
-[runs/eco1_flow.rst](runs/eco1_flow.rst)).
+The third post-route round, `flow/eco3.tcl`, takes F6's misses after the
+second round (-7.9 ps at SS on 5 endpoints, all launched by the link
+receiver's `showing_head` of column 0 into CRC slot 3's `term_full`) by
+useful skew: each launch register of a setup miss moves to a clock-tree
+leaf whose driver lies within 20 um and leads its clock by the least gain
+that gives 12 ps of margin, its own inputs keeping 100 ps; a delay cell
+goes in front of each pin whose hold from a moved register falls under
+6 ps; only the new cells are legalised and only their nets and both clock
+nets are routed again. In F6 (run E23) it moved that one register to a
+leaf 28.7 ps earlier (its inputs had 321 ps of slack), added one delay
+cell and routed 21 nets again, to 0 violations. Repairs of the data path
+of the same misses had each lost about 9 ps between their estimate and
+their route (E15, E17).
 
-The earlier runs of ECO 1's layout went through global routing, with the patch
-of commit f5e08e4 except one line that then selected the staging room's
-cases by indexing and now does so with nested conditionals, the same logic
-(record [runs/eco1_flow.rst](runs/eco1_flow.rst)):
+Placed utilisation misses its target: 53.18% against 52% +/- 1 on
+release 1.0's frozen core, where release 1.0 placed at 52.91%. Three
+attempts at placement missed it or gave up the timing that the later
+stages close: power recovery after placement (P16: 52.99%, but setup
+-68.1 ps and TNS -320 ns at SS), removing the placer's 9,211 repair
+buffers before the placement stage's repair (P17: about 55.9%,
+-3,739.9 ps) and global placement without its timing-driven repair (P18:
+56.40%, -2,596.0 ps). The figure stands with its cause, ECO 1's logic and
+its timing repair on the frozen outline, in `signoff/pending`.
 
-| Stage | ECO 1 | Release 1.0 | Runs |
-|---|---|---|---|
-| Standard cells, flops after synthesis | 113,944, 33,571 | 113,787, 33,562 | synthesis of P13 and P12 |
-| Setup WNS at SS after detailed placement | -137.0 ps (the parser's framing, unchanged by ECO 1) | -50.5 ps on the same machine and flow | P13, P12 |
-| Setup at SS and hold at FF after the clock tree and its repair | -3.8 ps, -13.0 ps | -0.7 ps, -14.8 ps | C6, C4 |
-| Setup at SS and hold at FF at the input of the detailed route (global-route estimate) | -17.5 ps (TNS -231.6), +4.9 ps; no overflow | +3.9 ps, +4.8 ps with the same second repair | G6, G5 |
-| Cells, hold cells at that point | 141,533, 22,417 (6.77% of cell area) | 141,445, 22,844 | G6, G5 |
+ECO 1's synthesis in F6 gives 114,310 standard cells and 33,571 flops
+(release 1.0: 113,787 and 33,562). At the input of the detailed route its worst setup endpoints are
+the link receiver's head clock-gate enable from the retry timer and the
+quad queues' word clock-gate enables, whose logic ECO 1 does not change;
+the post-route rounds repair them. The placement stage tries a failed
+legalisation again with twice the vertical reach, since global placement
+can leave an output register inside a 28 um tall queue macro (DPL-0036).
 
-CI's placement of the committed patch then stopped on one output register
-that global placement had left inside a 28 um tall queue macro (DPL-0036,
-run P14); the placement stage now tries a failed legalisation again with
-twice the vertical reach, and CI's placement passes.
-
-The worst setup endpoints at the input of the detailed route are the quad
-queues' word clock-gate enables, as in release 1.0, whose logic ECO 1 does
-not change. The first form of the retry timer's mend, which read the
-parser's find in the take cycle, placed at -434.4 ps on a path from the
-link receiver into the timer (P10) and was replaced by the parser's skip of
-the timer's last cycle.
-
-The flow's two post-route ECO rounds (`flow/eco.tcl`) repair what the
+The flow's two post-route repair rounds (`flow/eco.tcl`) repair what the
 extraction of the route leaves, and run on ECO 1's route as they did on
-release 1.0's; no metal change of release 1.0 was written for its database
-alone, so none is set aside.
+release 1.0's; the useful-skew round runs only where setup misses remain
+after them. No metal change was written for one database alone, so none
+is set aside.
 
 Open items of ECO 1:
 
-- ECO 1 is not signed off. The setup miss (-7.9 ps) and the rtl failure
-  of SO11 and SO12 stand in `signoff/pending`, with the own scripts
-  targets (53.18% placed utilisation) and handoff (port budgets of the
-  models' early clock-to-output). E17's third ECO round (-3.5 ps on its
-  extraction) has not been signed off, and no release run or hand-off of
-  ECO 1 has been made.
-- G7's worst endpoint was new logic: the retry timer's `timer_last`
-  through the quad take into the link receiver's head clock-gate enable;
-  the post-route rounds repaired it, and the final misses lie on the path
-  family of release 1.0's worst path.
+- ECO 1 is not signed off: placed utilisation (53.18%) misses its target,
+  which stands in `signoff/pending`. SO14 is one sign-off run, not a
+  release run, and ECO 1 has no hand-off of its own beyond the views that
+  `make signoff` builds and checks in `build/eco1/handoff`.
+- The worst setup endpoint after the last round is CRC slot 0's `crc_ok`
+  (+1.3 ps at SS), which no round touched; the useful-skew move gave the
+  link receiver's `showing_head` of column 0 28.7 ps of launch clock, and
+  the path family of release 1.0's worst path now has +5.8 ps on the
+  flow's own report.
+- Setup (+1.3 ps at SS) and hold (+2.0 ps at FF) close with thin margins.
+- The rtl check failed in F3's sign-offs with the own steps running beside
+  the command; its cause was not found, and `make signoff` no longer runs
+  them side by side.
 - The reset bench looks inside the design and runs in Icarus outside the
   sign-off bench, since a zero-delay simulation at the ports cannot show a
   torn access.
@@ -254,7 +272,9 @@ and none has yet been through a release run.
 | The second repair at global route runs inside an incremental route and repairs hold as well as setup, with 5 ps margins | on REL1's padded database, +3.9 ps setup at SS and +4.8 ps hold at FF on the final global-route estimate, where 1.0 entered the detailed route at -12.3 and -16.4 ps; 893 hold buffers more (22,844 in all) | G5 (10ed545); not routed |
 | The ECO route runs the router's pin access once (`detailed_route -no_pin_access` after the session's `pin_access`) | byte-equal routes and access points on small ASAP7 ECOs (up to 7,887 cells), one pin access a session; not yet run on this design, where each pin access took about 14 minutes | small designs outside the repository |
 | An ECO round that changes no cell keeps its routed database | not yet exercised | |
-| `make signoff` runs the sign-off command beside the own steps and logs each step's verdict and time | ran on ECO 1's final database in F3 (SO11, 5,531 s at `-j 8`) and in SO12 (4,431 s at `-j 10`); the rtl check's failure in SO11 did not repeat when the check ran alone on the same database (V1) | SO11, SO12, V1 |
+| `make signoff` runs the sign-off command first and alone, then the own steps in five chains side by side (the steps that share a folder in one chain, each step's verdict and time in the log); each make writes a stage stamp through a temporary file of its own, since the chains' makes ask at once | SO14 on ECO 1's final database: the command 4,458 s at `-j 14`, SIGNOFF PASS with rtl passing; the own steps after it 1,782 s in five chains, every step run and each verdict logged; CI of 8867747 passed (1,276 s, beside the flow) | SO14, 8867747 |
+| The third post-route round (`flow/eco3.tcl`, `make eco3`) clocks each launch register of a remaining setup miss from a nearby leaf of the tree that leads its clock (useful skew), with hold delay cells where a moved register's hold falls under 6 ps; ECO 1's finish stage takes it (`FINISH_FROM=5_7_eco3` in its make settings), release 1.0's does not | on ECO 1: one register moved 28.7 ps earlier, one delay cell, 21 nets routed again to 0 violations; setup at SS from -7.9 ps to +1.3 ps in sign-off | E20, E23, SO14 |
+| The hand-off models' late clock-to-output tables that lie below nominal flat timing at the port's load are raised to it before the early tables are derived | the port-budget check passes at every corner on ECO 1's final database, each early clock-to-output within 1 ps of flat timing, and the models' read-back passes | F3 (outside a sign-off), SO14 |
 | Each output of the hand-off models carries an earliest clock-to-output beside the latest; the budget check holds it to flat timing and a read-back in sta requires hold to take it | all 1,627 outputs at SS, TT and FF within 0.01 ps, and each check fails on its bad input, on a clock-tree stand-in database | stand-in, not a final database |
 | `+test=errors` checks how each retry hunt ends, and the model drops markers parsed before a hunt; its 48 cases run from one table, so the bench builds about as fast as before (11:13 against 11:27 for `make bench` on a loaded machine; 25:53 with one task per case) | 12 of 12 runs pass; the mutants check still kills 29 of 30 (mutant 30, below) and all 20 of the control draw | CI of b912dd4 |
 | `make correlation` compares the global-route estimate with the extraction of the detailed route | on 1.0's database, setup at SS lost 34.3 ps on the mean over the 20 worst extracted endpoints, mostly as cell delay (+21.0 ps) and wire delay (+16.3 ps) behind the quad queues' word clock-gate enables; hold at FF moved by +2.5 ps; the layer values that would fit the extraction are listed but not applied | X1 (R8, the route after its first pass at 12 threads) |
@@ -262,12 +282,12 @@ and none has yet been through a release run.
 
 Open items:
 
-- The one whole run of `make signoff` since REL1 is ECO 1's F3 (about
-  15,900 s from an empty build folder to the GDS with the routes on 12
-  threads, then 5,531 s of sign-off beside the own steps). Release 1.0's
-  sources have not been run through the changed flow to the end.
+- The whole runs since REL1 are ECO 1's F6 (from an empty build folder to
+  the GDS, 14,712 s with the routes on 12 threads) and its sign-off SO14
+  (`make signoff` on F6's build folder). Release 1.0's sources have not
+  been run through the changed flow to the end.
 - The detailed route's thread count: `ROUTE_THREADS` is 8 by default, and
-  ECO 1's figures come from 12 (R9: 6,016 s, 30.5 GB).
+  ECO 1's figures come from 12 (R10: 4,140 s, 31.3 GB).
   The two counts have not been timed on one database on a quiet machine.
   The route's stamps hold the count, so every later target on the same
   build folder needs the same `ROUTE_THREADS`, or the detailed route is
@@ -323,14 +343,14 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports |
 | `make ci-place` | the flow through global placement with its own checks |
 | `make check-floorplan`, `make check-floorplan-test` | holds a placed database to the floorplan and scan targets; the test variant must reject settings that route on M8 |
-| `make gds` | clock tree, routing, both ECO rounds, fill and GDS (`FINISH_FROM=5_5_eco` leaves the second ECO round out, `FINISH_FROM=5_4_route` the whole ECO, and `FINISH_FROM=5_7_eco3` adds a third round, `make eco3`) |
+| `make gds` | clock tree, routing, the post-route rounds, fill and GDS; the finish stage takes the second round's database (`FINISH_FROM=5_6_eco2`) for release 1.0 and the third, useful-skew round's (`FINISH_FROM=5_7_eco3`, `make eco3`) for ECO 1; `FINISH_FROM=5_5_eco` leaves out all but the first round and `FINISH_FROM=5_4_route` every round |
 | `make handoff` | hand-off views in `build/handoff/`: GDS, abstract LEF, func and shift SDCs, a Liberty model for SS, TT and FF (each in its own session, with a late and an early clock-to-output at every output), netlist, SPEF, scan description, clock report by sink class and pin map, with the port-budget check, the models' read-back in sta and the LEF and GDS pin check |
 | `make handoff-budgets-test`, `make handoff-pins-test`, `make handoff-scan-test` | the hand-off checks on bad inputs, which they must reject (`handoff-budgets-test` runs `handoff-budgets-early-test` and `handoff-models-test` too) |
 | `make correlation` | the global-route estimate against the extraction of the detailed route: the worst setup endpoints at SS and hold endpoints at FF on both, the difference by cause, and per-layer values fitted to the extraction (`CORRELATION_GRT`, `CORRELATION_ROUTE` and `CORRELATION_DIR` name other databases and a folder) |
 | `make prove-checker`, `make prove-checker-test` | SBY proof (smtbmc z3) that a retry marker never takes a group position but the oldest; the test variant must fail on a checker without the lane rotation |
 | `make unit-cells` | cells, flops, clock gates and area by unit from the flat synthesis |
 | `make doc-image` | the README picture from the final database |
-| `make signoff` (or `make`) | ECO 1: release 1.0's floorplan (the `[frozen]` start), then ECO 1's GDS, then `signoff run signoff/scilla_rqd_eco1.toml` beside the project's own scripts, each also on a bad input |
+| `make signoff` (or `make`) | ECO 1: release 1.0's floorplan (the `[frozen]` start), then ECO 1's GDS, then `signoff run signoff/scilla_rqd_eco1.toml` alone, then the project's own scripts, each also on a bad input, in chains side by side (output in `build/eco1/signoff_all_chainN.log`, verdicts in `build/eco1/signoff_all.txt`) |
 | `make signoff-1.0` | the same for release 1.0's sources and `signoff/scilla_rqd.toml` |
 | `make scan-shift`, `make scan-shift-test` | shift through all 17 chains of the final netlist in Icarus; the test variant must fail on a chain with a stage skipped |
 | `make clock-report`, `make clock-report-test` | skew, insertion and slew by sink class at every corner and mode |
