@@ -502,7 +502,10 @@ empty build folder, with the flow of 1f65544 (commit 7ddd3a4, which
 changed only records): ``make eco1-final eco1-gds eco1-doc-image
 ROUTE_THREADS=12``, 14,712 s (4 h 05 min) to the GDS and picture, with
 CI's check of 8867747 (1,276 s), the placement attempt P18 and two
-Verilator builds of the bench beside its first 80 minutes. Its stage
+Verilator builds of the bench beside its first 80 minutes. Its last two
+targets' makes (GDS and picture) read the make files of 8867747, then
+uncommitted, whose only change to the flow's rules is how a stage stamp is
+written; no stamp changed and no stage ran again. Its stage
 times were: synthesis 146 s, floorplan 14, power grid 90, scan 9, global
 placement 336, stitching 15, placement 215, clock tree 592 and its repair
 861, global route 914, hold pads 174, global-route repair 729, detailed
