@@ -189,12 +189,6 @@ and F5 (record [runs/eco1_flow.rst](runs/eco1_flow.rst)):
 | Own scripts | pass | all pass but targets (placed utilisation): prove-checker, fourstate, scan-shift (all 17 chains), clock-report, handoff (views built; port budgets, the models' read-back, LEF and GDS pins and scan tracing pass), the reset bench, the throughput over seeds and timings, and each one's test on its bad input or on release 1.0, as it must | all pass |
 | Run time | | F6: 14,712 s from an empty build folder to the GDS and picture (detailed route 4,140 s, routes on 12 threads; CI and a placement attempt beside its first 80 minutes); SO14: the command 4,458 s at `-j 14` alone, then the own steps 1,782 s (the hand-off 1,754 s); 6,239 s in all | 22,537 s; 6,677 s |
 
-The rtl check, which in F3's sign-offs SO11 and SO12 had failed while it
-passed alone on the same database (run V1) and beside other groups (V2,
-V3), passed in SO14, where the command ran alone and the own steps only
-after it, as `make signoff` now runs them. Whether the own steps beside the
-command caused the earlier failures was not shown.
-
 The third post-route round, `flow/eco3.tcl`, takes F6's misses after the
 second round (-7.9 ps at SS on 5 endpoints, all launched by the link
 receiver's `showing_head` of column 0 into CRC slot 3's `term_full`) by
